@@ -1,0 +1,706 @@
+=========================
+gully_sched specification
+=========================
+
+gully_sched is the frame scheduler of one optical circuit plane. During a frame
+it counts the demand that the VOQ aggregator reports for each of the 32 x 32
+source and destination pairs. At the next frame boundary it fills that matrix
+up to the frame length by weighted rate filling, then peels it into at most 32
+weighted permutations with a wrapped wavefront arbiter. The permutations are
+played to the optical driver during the following frame, and the demand that
+is left over is streamed to the electrical packet scheduler. The chip holds
+four copies, one per plane, so the block is built once and has no per-copy
+parameter. Configuration and status registers sit on the chip's register ring.
+
+The filling is the weighted rate filling algorithm of "Enhanced
+Birkhoff-von Neumann decomposition algorithm for input queued switches"
+(Section 3), in integer slots. The matching is the wrapped wavefront arbiter
+as described in "Backlog Aware Low Complexity Schedulers for Input Queued
+Packet Switches" (Section 4.1), with the first wave rotated from one matching
+to the next.
+
+The block is one flat level, ``gully_sched``, on ASAP7 with the metal stack cut
+to M1 to M7, closed at 850 MHz.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Memories
+     - Function
+   * - ``demand_acc``
+     - core
+     - 4 x fakeram7_256x32
+     - report intake, saturating read-modify-write of 16-bit counters, set clear
+   * - ``wrf_stuff``
+     - core
+     - none
+     - row and column sums, slacks, reciprocal, filling, remainder placement,
+       filling recomputation for the residual
+   * - ``work_matrix``
+     - core
+     - 16 x fakeram7_64x21
+     - bank ports and their arbitration, flag scan reads, residual readout
+   * - ``flag_array``
+     - core
+     - none
+     - 1,024 flags stored start-relative
+   * - ``match_array``
+     - core
+     - none
+     - 32 x 32 wrapped wavefront arbiter, unrolled in wave order
+   * - ``peel_lane`` (x LANES)
+     - core
+     - none
+     - read, local minimum, subtract, write back, flag refresh
+   * - ``min_tree``
+     - core
+     - none
+     - minimum over the lanes, cap to the frame's remaining slots
+   * - ``peel_ctrl``
+     - core
+     - none
+     - frame sequencing, threshold, start wave, stop rules
+   * - ``sched_store``
+     - core
+     - 1 x fakeram7_64x256
+     - two halves of 32 configurations
+   * - ``playout``
+     - core
+     - none
+     - guard and hold timing, configuration outputs
+   * - ``res_stream``
+     - core
+     - none
+     - residual readout on valid/ready
+   * - ``ring_node``
+     - ring
+     - none
+     - ring forwarding, configuration registers, status copies
+   * - ``cdc_handshake``
+     - both
+     - none
+     - four-phase request and acknowledge for register transfers
+
+Wrappers stand between the logic and every cell that is not inferred:
+``sram_256x32``, ``sram_64x21``, ``sram_64x256``, ``clock_gate`` (an
+ICGx1 cell with its test enable on ``scan_en``), ``sync_2ff`` and
+``reset_sync``. The kit ships no behavioural model of fakeram7_64x256, and its
+other fakeram models OR a write into the old word, so the project has its own
+models of all three macros. They write the new word, return the old word on a
+read in the cycle of a write to the same address, and return unknown data in a
+cycle after the chip enable was low.
+
+LANES is the sizing parameter of the top level. It is 16 (one lane per bank)
+or 8 (one lane per two banks, two more cycles a peel).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``core_clk``
+     - clock
+     - 850 MHz (1176 ps) in ``func``, 100 MHz in ``shift``
+   * - ``ring_clk``
+     - clock
+     - 100 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - reset
+     - active low, asserted asynchronously, released through a synchronizer
+       in the ``core_clk`` domain
+   * - ``ring_rst_n``
+     - reset
+     - the same for the ``ring_clk`` domain
+   * - ``func``
+     - mode
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz
+
+Each reset pin goes through ``reset_sync``: two flops with an asynchronous
+clear, then two plain flops. The plain flops make the assertion of the
+internal reset synchronous too, so that every flop of a domain sees the
+reset on the same clock edge. Without them a reset pin that falls just before
+an edge reaches the synchronous-reset flops at different times and can leave,
+for example, a raised handshake request next to cleared data. Every other flop
+uses this internal reset synchronously, so it can become an ASAP7 scan flop (no
+scan flop has an asynchronous clear). In ``test_mode`` the internal reset
+follows the raw pin.
+
+The internal reset of a domain is asserted from the third rising edge after
+its pin falls, and released from the fourth rising edge after its pin rises. A
+port of that domain takes its first transfer on the fifth rising edge after
+the pin rises (``ring_in_valid``) or later (``rpt_ready`` rises only after the
+clear below).
+
+Every unit clock gate is forced open while its domain's internal reset is
+asserted, since every flop resets synchronously and a closed gate would keep
+its old state.
+
+Frame timeline
+==============
+
+A frame begins with ``frm_sync``, a one-cycle pulse from the chip's frame
+timer. We number the cycle in which ``frm_sync`` is high as cycle 0. In that
+frame sync the block does the following at once:
+
+#. The two demand sets swap. The set that collected reports during the ending
+   frame is frozen, and the other set becomes active.
+#. The newest complete configuration set received from the ring becomes the
+   frame's set, used by the decomposition started now and by the play-out
+   that starts now.
+#. The play-out starts the last complete schedule.
+#. A decomposition of the frozen set starts, unless a rule below skips it.
+
+The decomposition of frame N's demand therefore runs during frame N + 1, and
+its schedule is played during frame N + 2. Frame syncs must be at least 5,000
+cycles apart. The decomposition is bounded at 4,000 cycles from its frame sync.
+
+Demand accumulation
+===================
+
+The four 256x32 macros form two sets of two. Set 0 is macros 0 and 1, set 1 is
+macros 2 and 3. In a set, the first macro holds rows (sources) 0 to 15 and the
+second rows 16 to 31. The word address is ``{src[3:0], dst[4:1]}`` and a
+word holds the counters of the even destination in bits 15:0 and of the odd
+destination in bits 31:16.
+
+A report is taken on a rising edge where ``rpt_valid`` and ``rpt_ready`` are
+both high. It is read in the next cycle and written back one cycle later,
+added and saturated at 65,535. ``rpt_ready`` is low in the cycle after each
+accepted report, so reports arrive at most every second cycle, and a following
+report to the same word reads the updated value. A report with a count of 0 is
+taken and changes nothing. A counter that saturates sets the sticky status bit
+SATURATED.
+
+A report taken in the frame-sync cycle belongs to the frame that is ending.
+Its write lands in cycle 2, and the sums start in cycle 3, so the sums always
+see it.
+
+After a core reset the four macros are cleared in parallel (256 cycles), and
+``rpt_ready`` stays low until the clear is done. A frozen set is cleared in the
+background after the filling has read it, or at once if it is not decomposed.
+If a set becomes active before its clear is done, ``rpt_ready`` is already low
+in cycle 1 and stays low until the clear is done. This needs the ``frm_sync``
+pin itself in the logic in front of the ``rpt_ready`` register. If both sets need clearing, they are cleared together.
+
+Filling
+=======
+
+Notation: ``d[i][j]`` is the demand of source i to destination j (16 bits),
+``F`` the frame's service slots (21 bits, guards not counted), ``R[i]`` and
+``C[j]`` the row and column sums (21 bits each, since 32 x 65,535 is below
+2^21).
+
+The arithmetic is exact as follows, and the reference model does the same:
+
+.. code-block:: text
+
+   p[i] = max(F - R[i], 0)                  row slack
+   q[j] = max(F - C[j], 0)                  column slack
+   L    = max(sum p, sum q)                 total slack, below 2^26
+   n    = bit length of L                   2^(n-1) <= L < 2^n
+   r    = floor(2^(n+20) / L)               reciprocal, 2^20 < r <= 2^21
+   f[j] = floor(q[j] * r / 2^(n-1))         column factor, at most 2^21
+   g[i][j] = floor(p[i] * f[j] / 2^21)      filling
+   e[i][j] = d[i][j] + g[i][j]              filled entry, 21 bits
+
+The reciprocal is formed by a serial restoring divider of 2^46 by L shifted
+left until bit 25 is its top bit, which gives the same quotient. With L = 0
+(no slack, or F = 0) every ``f[j]`` and ``g[i][j]`` is 0 and the matrix is used
+as it is.
+
+Every rounding goes down, so ``g[i][j] <= p[i] * q[j] / L`` and no row or
+column can exceed F. Each ``g[i][j]`` is at most 4 below that exact value.
+Because the row or the column side of the slack equals L, one of the two
+remainders below is at most 128 at every entry.
+
+For example, with F = 2148, one configuration allowed, and each diagonal pair
+reporting 100 cells, every slack is 2048, L = 65,536, n = 17, r = 2^21 and
+f[j] = 2^21 x 2048 / 2^16 = 65,536, so g = 2048 x 65,536 / 2^21 = 64 at every
+entry, and the diagonal becomes 164 and the rest 64.
+
+Remainder placement
+-------------------
+
+During the filling the row remainders ``u[i] = p[i] - sum_j g[i][j]`` and the
+column remainders ``v[j] = q[j] - sum_i g[i][j]`` are kept. A north-west
+corner pass then places them:
+
+.. code-block:: text
+
+   i = 0, j = 0
+   while i < 32 and j < 32:
+       a = min(u[i], v[j])
+       if a > 0: e[i][j] += a, and (i, j, a) is added to the remainder list
+       u[i] -= a, v[j] -= a
+       if u[i] == 0: i += 1  else: j += 1
+
+The pass takes at most 63 steps, since every step exhausts a row or a
+column, and each amount is at most 128 (8 bits). An admissible frame then sums
+to exactly F in every row and column. An oversubscribed row or column gets no
+slack, and the cap on the weights below keeps its schedule inside the frame.
+The remainder list (at most 63 entries of source, destination and amount)
+lies on a staircase path that moves only right or down, so it is met in the
+same order by a row-major walk. It is kept for the residual stream, together
+with ``p[i]`` and ``f[j]``.
+
+Write order
+-----------
+
+Two demand words are read a cycle, one from each macro of the frozen set, so
+four entries arrive a cycle. The working matrix has 16 banks of 64 x 21 bits.
+Bank b holds rows 2b and 2b + 1, at word address ``{row[0], col[4:0]}``.
+Within each destination pair the filling reads rows in the order
+0, 2, ..., 14, 1, 3, ..., 15 (and 16 upwards in the second macro alike) and
+delays each word's odd-destination entry by one cycle. Every bank then takes
+at most one write a cycle. The working matrix checks, by an assertion, that
+no bank is given two accesses in one cycle.
+
+Threshold and peeling
+=====================
+
+The largest filled entry M is kept while writing. The first threshold is
+
+.. code-block:: text
+
+   T0 = max(floor, largest power of two at or below M)
+
+where the floor is ``2^FLOOR_LOG2``. A matrix whose entries are all 0, or a
+frame with F = 0, ends at once with an empty schedule. Starting at the floor
+when M is below it means that nothing is flagged, the first matching is empty
+at the floor and the frame ends with an empty schedule, which is what the
+floor is for.
+
+A flag is set where the residual is at or above T. A peel runs as follows:
+
+#. The matching array reads the flags and grants a maximal matching.
+#. If the matching is empty, or has fewer pairs than MIN_MATCH, and T is above
+   the floor, it is dropped, T halves and the flags are scanned again. An
+   empty matching at the floor ends the frame, and a non-empty one at the
+   floor is accepted.
+#. An accepted matching is read by the lanes. The weight w is the smallest
+   matched residual, capped at F minus the slots already scheduled. w is
+   subtracted from every matched residual and written back, and the matched
+   flags are refreshed against T.
+#. The configuration (connections, permutation and w) is written to the
+   schedule store.
+
+The frame ends after MAX_CONFIGS configurations, when the scheduled slots
+reach F, or when the matching at the floor is empty. The start wave advances
+by one after every matching, accepted or dropped, and is reset only by the
+core reset, so it carries from frame to frame.
+
+Wavefront matching
+------------------
+
+Flags are stored start-relative. Row i's flag at relative position k is the
+flag of column ``(s + k - i) mod 32``, where s is the start wave. Wave k is
+then the 32 cells (i, k), which lie in distinct rows and distinct columns, so
+the array is a fixed chain of 32 waves with no combinational loop. A cell
+grants if its flag is set and its row and column are still free. The row
+signal passes from (i, k) to (i, k + 1) and the column signal from (i, k) to
+(i + 1 mod 32, k + 1). A granted cell (i, k) is mapped back to column
+``(s + k - i) mod 32`` by a 5-bit add. The array runs eight waves a cycle and
+is registered after every eighth wave.
+
+Advancing the start wave rotates every flag row by one place: the new flag at
+position k is the old one at k + 1. The flag scan reads the banks in the same
+relative order. Bank b gives one row a cycle, so the scan writes the even rows
+of a flag position in one cycle and the odd rows in the next, 64 cycles in
+all. The scan compares all 16 banks at once whatever LANES is.
+
+Peel pipeline
+-------------
+
+The peel loop, from the start of a matching to refreshed flags, is bounded at
+17 cycles with 16 lanes and 19 with 8. The plan for 16 lanes is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1 to 4
+     - matching array, eight waves a cycle
+   * - 5
+     - pair count and accept decision, bank addresses registered at the lanes
+   * - 6 and 7
+     - reads of rows 2b and 2b + 1
+   * - 8
+     - local minimum of two in each lane
+   * - 9 and 10
+     - minimum over 16 lanes, registered halfway
+   * - 11
+     - cap, then w registered back at the lanes
+   * - 12 and 13
+     - subtract and write back, new flags compared with T
+   * - 14
+     - flags written, configuration queued for the store
+
+With 8 lanes a lane serves banks 2l and 2l + 1 and reads four rows, so cycles
+6 to 8 and 12 to 13 each take two more.
+
+Decomposition budget
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - sums over the frozen set, two words a cycle, from cycle 3
+     - 260
+   * - slacks, total and reciprocal
+     - 40
+   * - column factors
+     - 12
+   * - filling, written to the working banks
+     - 265
+   * - remainder placement, 63 steps at most, three cycles each
+     - 190
+   * - first flag scan
+     - 70
+   * - 32 accepted peels
+     - 544
+   * - 20 threshold halvings, each a matching and a scan
+     - 1,520
+   * - worst case
+     - 2,901
+
+The bench measures the slowest frame of its workload as ``frame_cycles``
+(cycles from ``frm_sync`` to the first residual beat), which must stay at or
+below 4,000.
+
+Schedule store and play-out
+===========================
+
+The schedule store is one 64 x 256 macro holding two halves of 32
+configurations at address ``{half, index[4:0]}``. A word holds the permutation
+in bits 159:0 (five bits a source, source i in bits 5i + 4 to 5i), the
+connection mask in bits 191:160 and w in bits 212:192. The rest is 0. Each
+decomposition writes the half that does not hold the last complete schedule.
+A schedule is complete from the cycle after its last store write, or after its
+end decision when it is empty.
+
+The play-out starts in every frame sync. It plays the schedule completed
+since the previous frame sync, else the last complete schedule again, else
+nothing. Playing a schedule of n configurations works as follows, where
+G = GUARD_SLOTS, S = SLOT_CYCLES and w is each configuration's weight:
+
+* Configuration 0 is loaded in cycle 4 after ``frm_sync``: ``cfg_load`` is high
+  for that cycle and ``cfg_conn`` and ``cfg_perm`` change to the new values in
+  it and hold until the next load.
+* ``cfg_guard`` is high for the first G x S cycles of each configuration,
+  counting the load cycle.
+* Configuration c + 1 is loaded max(4, (G + w) x S) cycles after
+  configuration c.
+* After the last configuration the same spacing follows, then a closing load
+  with ``cfg_conn`` and ``cfg_perm`` all zero and ``cfg_guard`` low. The
+  outputs then hold until the next frame sync.
+* An empty schedule plays as the closing load alone, in cycle 4.
+
+The next frame sync stops the play-out wherever it is, so the timer's frame
+period must cover F slots plus MAX_CONFIGS guards. When nothing is to be
+played (after a core reset, until the first complete schedule) there is no
+load and ``cfg_conn`` is all zero with ``cfg_guard`` high.
+
+The play-out reads the store ahead of each load and has priority over the
+decomposition's writes, which wait for the next free cycle. A load is never
+delayed by a write.
+
+Residual stream
+===============
+
+When a decomposition ends, the leftover demand of each pair is streamed to
+the packet scheduler. Stuffing is not demand, so the stream subtracts the
+filling again:
+
+.. code-block:: text
+
+   leftover[i][j] = max(residual[i][j] - g[i][j] - a[i][j], 0)
+
+where ``a[i][j]`` is the amount placed at (i, j) by the remainder pass, or 0.
+The filling ``g[i][j]`` is computed again at readout from the kept ``p[i]`` and
+``f[j]``.
+
+The walk visits the pairs in row-major order (source, then destination). A
+beat is sent for every pair with nonzero leftover, and always for pair
+(31, 31), which carries ``res_last``. The first beat carries ``res_first``. So
+a frame that left nothing sends one beat (31, 31, 0) with both flags. A beat is
+taken on a rising edge where ``res_valid`` and ``res_ready`` are both high, and
+the beat's fields hold while ``res_valid`` is high and ``res_ready`` is low.
+
+The next frame's slack step needs the registers that hold ``p[i]`` and
+``f[j]``, and the filling after it writes the banks. A stream that has not sent
+its last beat when the next decomposition reaches its slack step (about 262
+cycles after the frame sync) is cut. A beat already offered stays until it is
+taken, then a closing beat (31, 31, 0) with ``res_last`` is sent, and the
+RES_CUTS counter counts the stream. A core reset cuts a stream without
+``res_last``, and the receiver drops such a stream when the next ``res_first``
+comes.
+
+Register ring
+=============
+
+The chip's registers sit on a daisy chain of nodes in ``ring_clk``. A ring
+word is 48 bits with ``ring_in_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:46
+     - op
+     - 1 write, 2 read, 3 response, 0 reserved
+   * - 45:40
+     - node
+     - target node, compared with ``ring_node_id``
+   * - 39:32
+     - addr
+     - register address
+   * - 31:0
+     - data
+     - write data, or read data in a response
+
+A word is registered at the input and again at the output, so it leaves two
+ring cycles after it came in. A write or read whose node field equals
+``ring_node_id`` is answered in place: it leaves as a response (op 3) with the
+same node and address and, as data, the register's value after the write
+(for a write, the value held after clamping). Every other word passes
+unchanged. An idle cycle (valid low) passes as idle. A word of op 0 passes
+unchanged.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Range and meaning
+   * - 0x00
+     - CTRL
+     - RW
+     - 1:0
+     - 0
+     - bit 0 SET_VALID, bit 1 COMMIT (write 1, reads 0)
+   * - 0x01
+     - FRAME_SLOTS
+     - RW
+     - 20:0
+     - 2048
+     - F, 0 to 2,097,151
+   * - 0x02
+     - MAX_CONFIGS
+     - RW
+     - 5:0
+     - 32
+     - 1 to 32, clamped
+   * - 0x03
+     - MIN_MATCH
+     - RW
+     - 5:0
+     - 1
+     - 1 to 32, clamped
+   * - 0x04
+     - FLOOR_LOG2
+     - RW
+     - 4:0
+     - 0
+     - 0 to 20, clamped; the floor is 2^FLOOR_LOG2
+   * - 0x05
+     - GUARD_SLOTS
+     - RW
+     - 15:0
+     - 0
+     - guard slots before each configuration
+   * - 0x06
+     - SLOT_CYCLES
+     - RW
+     - 7:0
+     - 1
+     - core cycles a slot, 1 to 255, clamped
+   * - 0x10
+     - STATUS
+     - RO
+     - 1:0
+     - 0
+     - bit 0 SATURATED (sticky until core reset), bit 1 SET_TAKEN
+   * - 0x11
+     - FRAMES
+     - RO
+     - 15:0
+     - 0
+     - decompositions completed, wraps
+   * - 0x12
+     - OVERRUNS
+     - RO
+     - 15:0
+     - 0
+     - frame syncs during a decomposition, wraps
+   * - 0x13
+     - SKIPPED
+     - RO
+     - 15:0
+     - 0
+     - frames not decomposed, wraps
+   * - 0x14
+     - RES_CUTS
+     - RO
+     - 15:0
+     - 0
+     - residual streams cut, wraps
+   * - 0x15
+     - LAST_SCHEDULE
+     - RO
+     - 28:0
+     - 0
+     - bits 5:0 configurations, bits 28:8 scheduled slots, of the last
+       complete schedule
+   * - 0x16
+     - LAST_CYCLES
+     - RO
+     - 15:0
+     - 0
+     - cycles from frame sync to the end of the last decomposition
+   * - 0x17
+     - START_WAVE
+     - RO
+     - 4:0
+     - 0
+     - the start wave s
+   * - 0x18
+     - NODE_ID
+     - RO
+     - 5:0
+     - pin
+     - ``ring_node_id``
+
+A write to a read-only or unmapped address changes nothing, and such a read
+returns 0. A clamped field takes the nearest value in its range (0 becomes 1
+for MAX_CONFIGS, MIN_MATCH and SLOT_CYCLES, 40 becomes 32, FLOOR_LOG2 of 25
+becomes 20).
+
+Registers 0x01 to 0x06 are staging registers. Writing CTRL with COMMIT set
+copies all six into the committed set in one ring cycle, so the core only ever
+sees a whole set, the old one or the new one. A change of several values takes
+effect together once software commits it. SET_VALID (bit 0) is written by
+software and cleared by a ring reset. The ring side sends the committed set to
+the core again and again through a four-phase handshake while SET_VALID is
+on. Each transfer takes a snapshot of the committed set when it raises its
+request and holds it until the acknowledge, so a commit during a transfer is
+carried by the next one.
+
+The core keeps the newest complete set it received and uses it from the next
+frame sync. It starts no decomposition until it has received one set since its
+own reset, and a frame sync before that is counted as skipped. STATUS and the
+counters are copied to the ring the same way in the other direction, so a read
+returns a copy at most a few ring cycles old (about 10 ring cycles).
+
+Errors and mode changes
+=======================
+
+Overrun
+   A frame sync that arrives before the decomposition has finished is an
+   overrun. The frame in progress is abandoned, its half of the store is not
+   played, the play-out repeats the last complete schedule, the sets still
+   swap, OVERRUNS counts it, and the newly frozen set is decomposed. The
+   abandoned set becomes active and is cleared first, with ``rpt_ready`` low.
+   A schedule whose completion falls in the frame-sync cycle or later is not
+   complete at that frame sync, so that frame sync is an overrun.
+
+Skipped frame
+   A set that is frozen while its clear is still running received no reports.
+   It finishes its clear, is not decomposed, and SKIPPED counts the frame. A
+   frame sync before the first configuration set since the core reset is
+   skipped the same way.
+
+Saturation
+   A counter that reaches 65,535 stays there and sets SATURATED.
+
+Residual back-pressure
+   ``res_ready`` low stalls the stream. The decomposition of the next frame is
+   never held up by it, and cuts the stream at its slack step.
+
+Core reset alone
+   Every core unit returns to reset: start wave 0, no set received,
+   ``cfg_conn`` all zero with ``cfg_guard`` high, ``res_valid`` low, an
+   unterminated stream, and ``rpt_ready`` low until the 256-cycle clear. The
+   ring keeps forwarding and answering from its own registers, and the core
+   gets the set again within one transfer once its reset ends. Status copies
+   on the ring keep their last values until the core sends new ones.
+
+Ring reset alone
+   The ring registers return to their reset values and SET_VALID is cleared,
+   so no more sets are sent and the core keeps running on the set it has.
+   ``ring_out_valid`` is low during the reset and words that come in are
+   dropped. The ring master waits five ring cycles after releasing
+   ``ring_rst_n`` before it sends the next word.
+
+Floorplan and clocking
+======================
+
+The outline is a 1.4:1 rectangle at 52% starting utilization, cells and macros
+over the core. The macros cover 3,948 um2 (4 x 8.36 x 42.0, 16 x 5.51 x 11.2
+and 33.25 x 46.8). The exact outline follows the first synthesis and is given
+with the run that produced it in the run records. The data flows west to east.
+
+* The four demand macros stand near the west edge in two columns of two, pins
+  facing east, with a channel between the columns for their pins. The report
+  registers sit at the west pins and ``demand_acc`` beside the macros.
+* ``wrf_stuff`` sits between the demand macros and the working banks.
+* The 16 working banks stand in two columns of eight (8 x 11.2 = 89.6 um tall)
+  on either side of the flag and matching array, banks 0 to 7 on the left and
+  8 to 15 on the right. The left column is mirrored so that both columns face
+  the array with their pins. Each lane sits between its bank's pins and the
+  array, and the minimum tree sits at the array's centre.
+* The schedule store is in the north-east corner with its pins facing west,
+  and ``playout`` and ``res_stream`` fill the band below it, beside the east
+  pins.
+* ``ring_node`` sits at the south edge by its pins.
+
+The power grid uses M1 and M2 rails, vertical M5, horizontal M6 and vertical
+M7 straps, each layer's straps covering at most a fifth of its tracks, and M5
+straps over every SRAM to reach its M4 pins. The chip's grid feeds each rail
+at points on the block's M7 straps, on a 20 um square grid with VSS offset by
+half a pitch in both directions, and these are the sign-off feed points. Each
+bank column stands midway between a VDD and a VSS feed column, and feed
+points of both rails fall over the schedule store. A bank column draws about
+23 mA a rail from a strip 5.5 um wide, and about 10 mA for each feed point at
+a 40 um pitch already costs 17 to 21 mV of the 21 mV allowed (3% of 0.7 V),
+which is why the pitch is 20 um.
+
+The ``core_clk`` tree starts at the north pin. Unit clock gates sit at the
+units' edges near the trunk, and the configuration and residual output
+registers have gates of their own, since they change only on a new
+configuration or residual beat. When the block is idle only the trunk, the
+play-out counters, the frame-sync and report input registers and the ring
+crossing still toggle. The SRAM clock pins join the register tree after the
+tree is built. ``ring_clk`` has its own small tree at the south edge.
+
+Test
+====
+
+There are 8 scan chains, ordered by placement. Chains 0 to 6 hold the
+``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses
+clocks. Only the reset synchronizers' first two stages stay off the chains,
+and no chain ends on a synchronizer's first stage. Clock gates are open while
+``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied
+low, and the flow stitches the chains after placement.
