@@ -180,8 +180,8 @@ both high. It is read in the next cycle and written back one cycle later,
 added and saturated at 65,535. ``rpt_ready`` is low in the cycle after each
 accepted report, so reports arrive at most every second cycle, and a following
 report to the same word reads the updated value. A report with a count of 0 is
-taken and changes nothing. A counter that saturates sets the sticky status bit
-SATURATED.
+taken and changes nothing. A counter that reaches 65,535 sets the sticky
+status bit SATURATED.
 
 A report taken in the frame-sync cycle belongs to the frame that is ending.
 Its write lands in cycle 2, and the sums start in cycle 3, so the sums always
@@ -210,7 +210,7 @@ The arithmetic is exact as follows, and the reference model does the same:
    q[j] = max(F - C[j], 0)                  column slack
    L    = max(sum p, sum q)                 total slack, below 2^26
    n    = bit length of L                   2^(n-1) <= L < 2^n
-   r    = floor(2^(n+20) / L)               reciprocal, 2^20 < r <= 2^21
+   r    = floor(2^(n+20) / L)               reciprocal, 2^20 <= r <= 2^21
    f[j] = floor(q[j] * r / 2^(n-1))         column factor, at most 2^21
    g[i][j] = floor(p[i] * f[j] / 2^21)      filling
    e[i][j] = d[i][j] + g[i][j]              filled entry, 21 bits
@@ -276,8 +276,10 @@ The largest filled entry M is kept while writing. The first threshold is
 
    T0 = max(floor, largest power of two at or below M)
 
-where the floor is ``2^FLOOR_LOG2``. A matrix whose entries are all 0, or a
-frame with F = 0, ends at once with an empty schedule. Starting at the floor
+where the floor is ``2^FLOOR_LOG2``. A frame whose demand is all zero (every
+row sum is 0), or whose F is 0, ends at once with an empty schedule, runs no
+matching and leaves the start wave where it was. The filling alone is never
+scheduled. Starting at the floor
 when M is below it means that nothing is flagged, the first matching is empty
 at the floor and the frame ends with an empty schedule, which is what the
 floor is for.
@@ -594,9 +596,10 @@ Registers
      - ``ring_node_id``
 
 A write to a read-only or unmapped address changes nothing, and such a read
-returns 0. A clamped field takes the nearest value in its range (0 becomes 1
-for MAX_CONFIGS, MIN_MATCH and SLOT_CYCLES, 40 becomes 32, FLOOR_LOG2 of 25
-becomes 20).
+returns 0. A ranged field takes the value in its range nearest to the whole
+32-bit value written (0 becomes 1 for MAX_CONFIGS, MIN_MATCH and SLOT_CYCLES,
+40 or 64 becomes 32, FLOOR_LOG2 of 25 becomes 20). FRAME_SLOTS and GUARD_SLOTS
+keep the low bits of the written value.
 
 Registers 0x01 to 0x06 are staging registers. Writing CTRL with COMMIT set
 copies all six into the committed set in one ring cycle, so the core only ever
