@@ -1,0 +1,248 @@
+// Residual stream. We walk the pairs in row-major order, one a cycle, ask
+// wrf_stuff for each pair's filling, read its residual and queue a beat for every
+// nonzero leftover and for pair (31, 31). Each pair holds a credit until its beat
+// leaves the queue or is dropped, so back-pressure never overflows the queue. A
+// cut stops the walk, empties the queue and sends a closing beat after the beat
+// already on the pins.
+module res_stream (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              start,
+  input  logic              cut,
+
+  output logic              str_re,
+  output logic [3:0]        str_bank,
+  output logic [5:0]        str_addr,
+  input  logic [15:0][20:0] bank_rdata,
+
+  output logic              rc_valid,
+  output logic [4:0]        rc_row,
+  output logic [4:0]        rc_col,
+  input  logic [21:0]       rc_fill,
+
+  input  logic              res_ready,
+  output logic              res_valid,
+  output logic              res_first,
+  output logic              res_last,
+  output logic [4:0]        res_src,
+  output logic [4:0]        res_dst,
+  output logic [20:0]       res_count,
+  output logic [15:0]       res_cuts,
+  output logic              busy
+);
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic        last;
+    logic [9:0]  pair;
+    logic [20:0] count;
+  } beat_t;
+
+  // Walk
+  logic       active;
+  logic       walking;
+  logic [9:0] walk_pair;
+  logic [3:0] credits_used;
+  logic       issue;
+  logic       cut_hit;
+
+  // Pair pipeline
+  // A pair's filling arrives five cycles after its request, so the bank read
+  // goes four cycles after the request to line the two up.
+  logic [6:1]      stage_valid;
+  logic [9:0]      stage_pair [6:1];
+  logic [20:0]     residual;
+  logic [21:0]     filling;
+  logic [22:0]     difference;
+  logic [20:0]     leftover;
+  logic            keep;
+  logic            push;
+  logic            drop;
+
+  // Queue
+  beat_t      queue [DEPTH];
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic       empty;
+  beat_t      head;
+
+  // Output stage
+  logic       closing;
+  logic       closing_first;
+  logic       close_request;
+  logic       loaded_any;
+  logic       advance;
+  logic       pop;
+  logic       pop_taken;
+  logic       output_clk;
+
+  // Walk
+  assign cut_hit = cut & active;
+  assign issue = walking & (credits_used < 4'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      walking <= 1'b0;
+      walk_pair <= 10'd0;
+      rc_valid <= 1'b0;
+    end else if (cut_hit) begin
+      active <= 1'b0;
+      walking <= 1'b0;
+      rc_valid <= 1'b0;
+    end else begin
+      rc_valid <= issue;
+      if (start) begin
+        active <= 1'b1;
+        walking <= 1'b1;
+        walk_pair <= 10'd0;
+      end else if (issue) begin
+        walk_pair <= walk_pair + 10'd1;
+        if (walk_pair == 10'h3ff)
+          walking <= 1'b0;
+      end
+      if (pop && head.last)
+        active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rc_row <= walk_pair[9:5];
+      rc_col <= walk_pair[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(start && active));
+  end
+
+  // Credits
+  always_ff @(posedge clk) begin
+    if (rst || cut_hit)
+      credits_used <= 4'd0;
+    else
+      credits_used <= credits_used + 4'(issue) - 4'(drop) - 4'(pop_taken);
+  end
+
+  // Pair pipeline
+  always_ff @(posedge clk) begin
+    if (rst || cut_hit)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[5:1], rc_valid};
+    stage_pair[1] <= {rc_row, rc_col};
+    for (int k = 2; k <= 6; k++)
+      stage_pair[k] <= stage_pair[k - 1];
+  end
+
+  assign str_re = stage_valid[4];
+  assign str_bank = stage_pair[4][9:6];
+  assign str_addr = stage_pair[4][5:0];
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5]) begin
+      residual <= bank_rdata[stage_pair[5][9:6]];
+      filling <= rc_fill;
+    end
+  end
+
+  assign difference = {2'b00, residual} - {1'b0, filling};
+  assign leftover = (difference[22:21] != 2'b00) ? 21'd0 : difference[20:0];
+  assign keep = {2'b00, residual} > {1'b0, filling} || stage_pair[6] == 10'h3ff;
+  assign push = stage_valid[6] & keep & ~cut_hit;
+  assign drop = stage_valid[6] & ~keep;
+
+  // Queue
+  assign empty = write_pointer == read_pointer;
+  assign head = queue[read_pointer[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue[write_pointer[2:0]] <= '{last: stage_pair[6] == 10'h3ff, pair: stage_pair[6], count: leftover};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+    end else if (cut_hit) begin
+      read_pointer <= write_pointer;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 4'd1;
+      if (pop)
+        read_pointer <= read_pointer + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!push || (write_pointer - read_pointer) != 4'(DEPTH));
+  end
+
+  // Output stage
+  // res_ready goes straight into the advance term, because a taken beat must
+  // be replaced on the same edge. Everything else sees it through pop_taken.
+  assign close_request = closing | cut_hit;
+  assign advance = res_valid ? res_ready : (close_request | ~empty);
+  assign pop = advance & ~close_request & ~empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closing <= 1'b0;
+      closing_first <= 1'b0;
+      loaded_any <= 1'b0;
+      pop_taken <= 1'b0;
+      res_cuts <= 16'd0;
+    end else begin
+      pop_taken <= pop;
+      closing <= close_request & ~advance;
+      if (cut_hit) begin
+        closing_first <= ~loaded_any;
+        res_cuts <= res_cuts + 16'd1;
+      end
+      if (start)
+        loaded_any <= 1'b0;
+      else if (pop)
+        loaded_any <= 1'b1;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (advance | rst),
+    .test_enable(scan_en),
+    .gclk       (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+      res_first <= 1'b0;
+      res_last <= 1'b0;
+      res_src <= 5'd0;
+      res_dst <= 5'd0;
+      res_count <= 21'd0;
+    end else if (close_request) begin
+      res_valid <= 1'b1;
+      res_first <= closing ? closing_first : ~loaded_any;
+      res_last <= 1'b1;
+      res_src <= 5'd31;
+      res_dst <= 5'd31;
+      res_count <= 21'd0;
+    end else begin
+      res_valid <= ~empty;
+      res_first <= ~empty & ~loaded_any;
+      res_last <= ~empty & head.last;
+      res_src <= empty ? 5'd0 : head.pair[9:5];
+      res_dst <= empty ? 5'd0 : head.pair[4:0];
+      res_count <= empty ? 21'd0 : head.count;
+    end
+  end
+
+  assign busy = walking | rc_valid | (stage_valid != '0) | ~empty | res_valid
+              | closing | (credits_used != 4'd0);
+endmodule
