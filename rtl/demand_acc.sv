@@ -40,6 +40,7 @@ module demand_acc (
   logic        held_next;
   logic [1:0]  clear_request;
   logic [1:0]  clear_waiting;
+  logic        clear_restart;
   logic [1:0]  clear_pending_next;
   logic [1:0]  clear_running_next;
   logic [1:0]  set_busy;
@@ -95,14 +96,17 @@ module demand_acc (
     clear_request[~active] = held & (frozen_release | swap);
   end
 
-  assign clear_waiting = clear_pending | (clear_request & ~clear_running);
+  assign clear_waiting = clear_pending | clear_request;
 
+  // A new request joins a clear already running and starts the address
+  // again, so two sets that need clearing finish together.
   always_comb begin
-    if (clear_running == 2'b00 && clear_waiting != 2'b00) begin
-      clear_pending_next = 2'b00;
-      clear_running_next = clear_waiting;
+    clear_pending_next = 2'b00;
+    if (clear_waiting != 2'b00) begin
+      clear_restart = 1'b1;
+      clear_running_next = clear_running | clear_waiting;
     end else begin
-      clear_pending_next = clear_waiting;
+      clear_restart = 1'b0;
       clear_running_next = (clear_addr == 8'hff) ? 2'b00 : clear_running;
     end
   end
@@ -123,7 +127,7 @@ module demand_acc (
       held <= held_next;
       clear_pending <= clear_pending_next;
       clear_running <= clear_running_next;
-      if (clear_running == 2'b00)
+      if (clear_restart || clear_running == 2'b00)
         clear_addr <= 8'd0;
       else
         clear_addr <= clear_addr + 8'd1;
