@@ -5,7 +5,7 @@
 // the filling, the peel group and the residual stream, and the register ring
 // node runs on ring_clk with two handshakes carrying the set and the status.
 module gully_sched #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   // West
   input  logic         rpt_valid,
