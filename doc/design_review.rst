@@ -7,7 +7,8 @@ it and got only the requirements and the plan. Each finding below is a case
 that failed on the plan, with its severity, the fix that is now in the
 specification and the test or run that covers it. A second reading of the plan
 against the requirements found DR-13 to DR-16. A row stays open until its test
-or run exists and passes.
+or run exists and passes. The states below come from the bench run of
+``signoff run signoff/gully_sched.toml --only lock,design,bench`` at LANES = 8.
 
 Bench runs are named as in design.json (for example ``directed``), and flow
 runs as in the run table under runs/.
@@ -31,7 +32,7 @@ runs as in the run table under runs/.
        guards, and a programmed floor stops tiny configurations.
      - bench ``directed``: large guard, play-out ends before the next frame
        sync; floor 16, no configuration below it
-     - open
+     - closed: ``directed`` passes
    * - DR-2
      - An empty matching was accepted with a minimum size of 0 (F = 1000, a
        permutation at 600, the rest at 12 or 13).
@@ -39,7 +40,7 @@ runs as in the run table under runs/.
      - An empty matching is never accepted, and MIN_MATCH is clamped to 1 to
        32.
      - bench ``directed``, MIN_MATCH written 0
-     - open
+     - closed: ``directed`` passes
    * - DR-3
      - A report in the frame-sync cycle used the frozen macro while the sums
        read it.
@@ -47,7 +48,7 @@ runs as in the run table under runs/.
      - The sums start in cycle 3, after that report's write.
      - bench ``directed``, reports in the frame-sync cycle to row 0 and to
        the last word
-     - open
+     - closed: ``directed`` passes
    * - DR-4
      - The filling and the flag scan asked for two accesses to one bank in a
        cycle.
@@ -56,14 +57,14 @@ runs as in the run table under runs/.
        destination one cycle late, and the scan takes even and odd rows in
        separate cycles.
      - bench ``workload`` figure frame_cycles; assertion in ``work_matrix``
-     - open
+     - closed: frame_cycles is 1,784 in ``workload``, and the assertion held in every run
    * - DR-5
      - Synchronous resets sat behind closed unit clock gates.
      - high
      - Each domain's internal reset forces every unit clock gate open.
      - bench ``core_reset`` (reset between frames, first schedule after it);
        gate-level runs from random and all-ones starts
-     - open
+     - bench part closed (``core_reset`` passes); gate-level runs not yet run
    * - DR-6
      - A set frozen before its clear had finished was decomposed with stale
        counts.
@@ -72,28 +73,28 @@ runs as in the run table under runs/.
        set frozen while clearing is not decomposed (skipped).
      - bench ``overrun`` (two overruns 100 cycles apart) and ``core_reset``
        (frame sync in the first cycle after reset)
-     - open
+     - closed: ``overrun`` and ``core_reset`` pass
    * - DR-7
      - A core reset alone lost the configuration.
      - high
      - The ring sends the committed set again and again while SET_VALID is on,
        and the core decomposes nothing before it has one.
      - bench ``core_reset``
-     - open
+     - closed: ``core_reset`` passes
    * - DR-8
      - Extreme register values were undefined.
      - medium
      - Ranges are stated and clamped, an all-zero matrix or F = 0 gives an
        empty schedule, which plays as no connections.
      - bench ``registers``
-     - open
+     - closed: ``registers`` passes
    * - DR-9
      - A core reset in mid-stream left the residual stream open.
      - medium
      - ``res_first`` marks every first beat, and the receiver drops an
        unterminated stream.
      - bench ``core_reset``, reset in mid-stream
-     - open
+     - closed: ``core_reset`` passes
    * - DR-10
      - Boundary points: a ring word right after the ring reset, ``rpt_ready``
        after an overrun swap onto an uncleared set, a schedule completing in
@@ -102,7 +103,7 @@ runs as in the run table under runs/.
      - The ring master waits five ring cycles, ``rpt_ready`` is low from
        cycle 1, and a completion in cycle 0 or later is an overrun.
      - bench ``ring_reset`` and ``overrun``
-     - open
+     - closed: ``ring_reset`` and ``overrun`` pass
    * - DR-11
      - Static IR drop exceeded 3% with feed points on a 40 um grid.
      - high
@@ -125,7 +126,7 @@ runs as in the run table under runs/.
      - The stream sends max(residual - filling, 0), recomputing the filling
        from the kept row slacks, column factors and remainder list.
      - bench ``directed`` (filling example, stream is one empty closing beat)
-     - open
+     - closed: ``directed`` passes
    * - DR-14
      - A reset pin falling just before an edge reached the synchronous-reset
        flops at different times, so a raised handshake request could carry a
@@ -134,7 +135,7 @@ runs as in the run table under runs/.
      - Two plain flops after each reset synchronizer make the assertion
        clocked, and the ring master waits five cycles.
      - bench ``ring_reset`` at several phases; sign-off crossings check
-     - open
+     - bench part closed (``ring_reset`` passes); crossings check not yet run
    * - DR-15
      - The first threshold could start below the floor (all entries 48, floor
        64), so 32 configurations of 48 slots were built.
@@ -142,11 +143,11 @@ runs as in the run table under runs/.
      - The first threshold is the larger of the floor and the power of two at
        or below the largest entry.
      - bench ``directed``, all-48 frame with floor 64
-     - open
+     - closed: ``directed`` passes
    * - DR-16
      - A frame sync between two register writes gave the core half of a new
        configuration.
      - medium
      - Staging registers and a COMMIT bit copy the whole set at once.
      - bench ``registers``, two writes around a frame sync without COMMIT
-     - open
+     - closed: ``registers`` passes

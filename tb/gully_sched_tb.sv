@@ -7,6 +7,7 @@ module gully_sched_tb;
   localparam int FRAME_GAP = 5000;
   localparam int CYCLE_BUDGET = 4000;
   localparam int LAST_PAIR = 1023;
+  localparam int SKIP_TRAIN = 4100;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -1468,7 +1469,8 @@ module gully_sched_tb;
   endtask
 
   // Core reset mid-stream, a frame sync right after it, replay from the first
-  // frame without reprogramming, then a core reset between frames.
+  // frame without reprogramming, then a core reset between frames, and last a
+  // train of skipped frame syncs that takes SKIPPED past 4,096.
   task automatic test_core_reset();
     int          target;
     int          m;
@@ -1551,6 +1553,35 @@ module gully_sched_tb;
       fail("set not received again after a core reset between frames");
     run_case(0, 1, 1, 1);
     drain();
+
+    // SKIPPED past 4,096
+    // With SET_VALID off the core receives no set after its reset, so every
+    // frame sync is skipped. They come 40 cycles apart, closer than a frame,
+    // to keep the run short.
+    reg_write(0, 0, 0);
+    ring_idle(30);
+    core_reset(10);
+    committed_set = -1;
+    wait_ready();
+    for (int k = 0; k < SKIP_TRAIN; k++) begin
+      p = new();
+      p.at = cycle + 40;
+      p.skip = 1;
+      issue_sync(p);
+    end
+    idle(300);
+    ring_idle(30);
+    read_counters(value);
+    if (value[3][15:0] != 16'(SKIP_TRAIN) || value[1][15:0] != 0 || value[2][15:0] != 0 || value[0][1] != 0)
+      fail($sformatf("after %0d frame syncs without a set: SKIPPED %0d FRAMES %0d OVERRUNS %0d STATUS %h",
+                     SKIP_TRAIN, value[3], value[1], value[2], value[0]));
+    else
+      note($sformatf("SKIPPED %0d after %0d frame syncs without a set", value[3], SKIP_TRAIN));
+    ensure_committed(frames[1].set_index);
+    wait_set_taken();
+    run_case(0, 1, 1, 1);
+    drain();
+    check_register(8'h13, SKIP_TRAIN, "SKIPPED after the decompositions that follow the skipped frames");
   endtask
 
   task automatic ring_reset_event(int phase, int len);
@@ -1793,9 +1824,10 @@ module gully_sched_tb;
     drain();
   endtask
 
-  // Overrun at the sums, during the peels, a sweep of frame syncs around the
-  // completion cycle, and an overrun at the filling followed by a second one
-  // 100 cycles later.
+  // Overrun at the sums and at the slack step, during the peels, a sweep of
+  // frame syncs around the completion cycle, and an overrun at the filling
+  // followed by a second one 100 cycles later. The slack-step overrun falls
+  // during the division, on the frame of the largest FRAME_SLOTS.
   int last_cycles = 0;
 
   task automatic overrun_prefix(int gap_first);
@@ -1805,7 +1837,7 @@ module gully_sched_tb;
     sync_at_gap(case_plan(1, 0), gap_first);
   endtask
 
-  task automatic early_sync(int offset, bit skip, bit wave_lost, bit ambiguous = 0);
+  task automatic early_sync(int offset, bit skip, bit wave_lost, bit ambiguous = 0, int m = 1);
     sync_plan_t p = new();
     p.at = last_sync + offset;
     p.decomp = skip ? null : empty_decomp();
@@ -1814,8 +1846,8 @@ module gully_sched_tb;
     p.skip = skip;
     p.wave_lost = wave_lost;
     p.cut_allowed = 1;
-    p.guard = sets[frames[1].set_index].value[5];
-    p.slot = sets[frames[1].set_index].value[6];
+    p.guard = sets[frames[m].set_index].value[5];
+    p.slot = sets[frames[m].set_index].value[6];
     issue_sync(p);
   endtask
 
@@ -1864,6 +1896,7 @@ module gully_sched_tb;
 
   task automatic test_overrun();
     int          gap_first;
+    int          slack_frame;
     int          low;
     int          high;
     int          middle;
@@ -1871,6 +1904,14 @@ module gully_sched_tb;
     logic [31:0] data;
 
     gap_first = 2 * frames[0].rpt_src.size() + 600;
+    slack_frame = -1;
+    for (int m = 2; m < frames.size(); m++)
+      if (slack_frame < 0 || sets[frames[m].set_index].value[1] > sets[frames[slack_frame].set_index].value[1])
+        slack_frame = m;
+    if (slack_frame < 0)
+      fail("case has too few frames for the overrun at the slack step");
+    else
+      note($sformatf("overrun at the slack step in frame %0d", slack_frame));
     case_start();
 
     // sums
@@ -1888,8 +1929,16 @@ module gully_sched_tb;
     reg_read(8'h16, data);
     last_cycles = data;
     note($sformatf("LAST_CYCLES of the first decomposition %0d", last_cycles));
-    for (int m = 2; m < frames.size(); m++)
+    for (int m = 2; m < frames.size(); m++) begin
+      if (m == slack_frame) begin
+        case_frame(m, 1, 0);
+        early_sync(272, 0, 0, 0, m);
+        check_overrun_ready("overrun at the slack step");
+        wait_ready();
+        queue_reports(m - 1);
+      end
       case_frame(m);
+    end
     case_extra(frames.size() - 1);
     drain();
 
