@@ -1,5 +1,5 @@
 # gully_sched sign-off configuration (follows the implementation)
-include = ["signoff/gully_sched.limits.toml"]
+include = ["signoff/gully_sched.limits.toml", "signoff/gully_sched.sources.toml"]
 design = "design.json"
 
 [files]
@@ -7,7 +7,15 @@ synth = "build/flow/results/asap7/gully_sched/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/gully_sched/base/6_final.odb"
 gds = "build/flow/results/asap7/gully_sched/base/6_final.gds"
 
-# own behavioural models: the kit's OR a write into the old word, and 64x256 has none
+# The seven-metal stack, derived by flow/make_platform.py ('make platform')
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# Our own behavioural models: the kit's OR a write into the old word, and
+# fakeram7_64x256 ships none
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
@@ -28,8 +36,15 @@ sdc = ["constraints/gully_sched.sdc"]
 name = "shift"
 sdc = ["constraints/gully_sched.sdc"]
 
+# The scan ports carry no data in func; 500 ps fits in one core_clk cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by placement after global placement"
+reason = "scan flops are swapped in after floorplan and the chains stitched after global placement; the RTL leaves scan_in unread and scan_out tied low"

@@ -1,0 +1,47 @@
+# Core outline from the synthesized netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cell and macro area
+set netlist_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set netlist_area [expr {$netlist_area + $area}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  }
+}
+
+# Rectangle at the target utilization and aspect, snapped to sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set core_area [expr {$netlist_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
+set core_width [expr {sqrt($core_area * $::env(FLOORPLAN_ASPECT))}]
+set core_height [expr {$core_width / $::env(FLOORPLAN_ASPECT)}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# The margin is a whole number of sites and rows, and 2.16 um keeps the core
+# corner on the M4 and M5 track grids as well.
+set margin 2.16
+set core_x1 $margin
+set core_y1 $margin
+set core_x2 [expr {$margin + $core_width}]
+set core_y2 [expr {$margin + $core_height}]
+set die_x2 [expr {$core_x2 + $margin}]
+set die_y2 [expr {$core_y2 + $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_x2 $die_y2]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x1 $core_y1 $core_x2 $core_y2]
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (aspect %.3f),\
+  utilization %.2f%%" [expr {$netlist_area - $macro_area}] $macro_area $core_width $core_height \
+  [expr {$core_width / $core_height}] [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]

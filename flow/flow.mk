@@ -1,0 +1,96 @@
+# Physical flow of gully_sched, from the derived platform to placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_WORK ?= build/flow
+FLOW_PLATFORM ?= build/platform/asap7_m7
+DESIGN_JSON ?= design.json
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gully_sched/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+PLATFORM_STAMPS = $(dir $(FLOW_PLATFORM))stamps
+FLOW_STAGE = flow/stage.sh
+
+# The platform's config.mk sets DONT_USE_CELLS itself, so ours goes on the
+# command line. DFFHQx4 has no scan twin, and without it Yosys maps to the
+# DFFHQN flops that scan_replace.tcl swaps.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_SETTINGS = flow/config.mk flow/flow.mk flow/layer_rc.tcl constraints/gully_sched.sdc
+
+# Stages
+.PHONY: platform synth floorplan gplace place cts route gds
+
+platform:
+	$(FLOW_STAGE) $(notdir $(FLOW_PLATFORM)) $(PLATFORM_STAMPS) $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  flow/make_platform.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/config.mk -- \
+	  python3 flow/make_platform.py $(FLOW_PLATFORM)
+
+# Yosys needs only the RTL and the settings. The constraints join the
+# netlist in a second step, so an SDC edit does not cost a synthesis.
+synth: platform
+	$(FLOW_STAGE) yosys $(FLOW_STAMPS) $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/flow.mk -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys
+	$(FLOW_STAGE) synth $(FLOW_STAMPS) $(FLOW_RESULTS)/1_synth.odb \
+	  $(FLOW_STAMPS)/yosys $(FLOW_SETTINGS) -- \
+	  sh -c "cp constraints/gully_sched.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth"
+
+floorplan: synth
+	$(FLOW_STAGE) floorplan $(FLOW_STAMPS) $(FLOW_RESULTS)/2_floorplan.odb \
+	  $(FLOW_STAMPS)/synth $(FLOW_SETTINGS) flow/floorplan.tcl flow/io_pins.tcl \
+	  flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl -- \
+	  $(ORFS) do-floorplan
+
+# Global placement ends with the scan chains stitched (POST_GLOBAL_PLACE_TCL)
+gplace: floorplan
+	$(FLOW_STAGE) gplace $(FLOW_STAMPS) $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_STAMPS)/floorplan $(FLOW_SETTINGS) flow/place_blockages.tcl flow/scan_stitch.tcl -- \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: gplace
+	$(FLOW_STAGE) place $(FLOW_STAMPS) $(FLOW_RESULTS)/3_place.odb \
+	  $(FLOW_STAMPS)/gplace $(FLOW_SETTINGS) -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Later stages, not yet part of the checked flow
+cts: place
+	$(FLOW_STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb \
+	  $(FLOW_STAMPS)/place $(FLOW_SETTINGS) flow/post_cts.tcl -- \
+	  $(ORFS) do-cts
+
+route: cts
+	$(FLOW_STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb \
+	  $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) -- \
+	  $(ORFS) do-route
+
+gds: route
+	$(FLOW_STAGE) gds $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds \
+	  $(FLOW_STAMPS)/route $(FLOW_SETTINGS) -- \
+	  $(ORFS) do-finish
+
+# Checks and generated files
+.PHONY: check-floorplan power-sources
+
+# PLACED_ODB picks the stage to check; CI checks the globally placed one.
+check-floorplan:
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) PLACED_ODB=$(PLACED_ODB) \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The feed points are committed, so they are written again by hand after
+# a floorplan change.
+power-sources: floorplan
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/gully_sched.sources.toml \
+	  FEED_PITCH=$$(sed -n 's/^export FEED_PITCH = //p' flow/config.mk) \
+	  FEED_OFFSET=$$(sed -n 's/^export FEED_OFFSET = //p' flow/config.mk) \
+	  openroad -no_init -no_splash -exit flow/power_sources.tcl
