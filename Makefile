@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/gully_sched.toml
 SIGNOFF := signoff
+SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
@@ -30,17 +31,17 @@ cases-check:
 
 # Function
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # Constraints and taps on a placed database
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 early-gplace: gplace
-	$(SIGNOFF) run $(CONFIG) --early $(GPLACED_ODB) --out $(SIGNOFF_OUT)/early_gplace
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(GPLACED_ODB) --out $(SIGNOFF_OUT)/early_gplace
 
 check-gplace: gplace
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(GPLACED_ODB)
@@ -49,4 +50,4 @@ ci: model-test cases-check bench mutants early-gplace check-gplace
 
 # Everything, outside CI
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
