@@ -168,6 +168,38 @@ foreach inst $macros {
 item "macros fixed, inside the core, on the site and M4 track grid" [expr {[llength $loose] == 0}] \
   [expr {[llength $loose] ? [join $loose ", "] : "all [llength $macros]"}]
 
+# Macro overlaps
+set overlapping {}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set box_a [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set box_b [[lindex $macros $second] getBBox]
+    if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]
+        && [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+      lappend overlapping "[[lindex $macros $first] getName] and [[lindex $macros $second] getName]"
+    }
+  }
+}
+item "macros overlap no other macro" [expr {[llength $overlapping] == 0}] \
+  [expr {[llength $overlapping] ? [join $overlapping ", "] : "none of [llength $macros]"}]
+
+# Supply pins
+# Every supply pin of every instance, macros and taps included, must sit on
+# a net of its own kind.
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+item "supply pins connected" [expr {[llength $unconnected] == 0}] \
+  [expr {[llength $unconnected] ? "[llength $unconnected]: [join [lrange $unconnected 0 4] ", "]" : "every instance"}]
+
 # Columns: demand two by two, banks two by eight, store in the north-east corner
 set demand_columns [lsort -unique -integer [lmap inst $demand {[$inst getBBox] xMin}]]
 set bank_columns [lsort -unique -integer [lmap inst $banks {[$inst getBBox] xMin}]]

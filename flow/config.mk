@@ -69,6 +69,7 @@ export FEED_OFFSET = 5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export PLACE_DENSITY = 0.58
 
 # Routing layers

@@ -60,7 +60,7 @@ gplace: floorplan
 
 place: gplace
 	$(FLOW_STAGE) place $(FLOW_STAMPS) $(FLOW_RESULTS)/3_place.odb \
-	  $(FLOW_STAMPS)/gplace $(FLOW_SETTINGS) -- \
+	  $(FLOW_STAMPS)/gplace $(FLOW_SETTINGS) flow/supply_connect.tcl -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Later stages, not yet part of the checked flow

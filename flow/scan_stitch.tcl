@@ -234,3 +234,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 close $chain_file
+
+# Supply pins
+# Timing-driven placement adds buffers, and ORFS connects supplies only in
+# its final report, so the new cells are tied to VDD and VSS here.
+global_connect
