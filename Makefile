@@ -10,14 +10,12 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-# CI judges the globally placed database, with the scan chains stitched
-GPLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help model-test cases-check bench mutants early early-gplace check-gplace ci signoff
+.PHONY: help model-test cases-check bench mutants early check-place ci signoff
 
 help:
-	@echo "make ci          model tests, case check, bench and mutants, flow to global placement, early sign-off, floorplan check"
+	@echo "make ci          model tests, case check, bench and mutants, flow through detailed placement, early sign-off, floorplan check"
 	@echo "make bench       signoff --only lock,design,bench"
 	@echo "make place       flow through detailed placement (NUM_CORES via FLOW_THREADS, default 8)"
 	@echo "make signoff     the whole flow to GDS and the whole sign-off run"
@@ -40,13 +38,12 @@ mutants:
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-early-gplace: gplace
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(GPLACED_ODB) --out $(SIGNOFF_OUT)/early_gplace
+# Keep-outs and legal rows only hold after detailed placement, so CI checks
+# that database.
+check-place: place
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB)
 
-check-gplace: gplace
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(GPLACED_ODB)
-
-ci: model-test cases-check bench mutants early-gplace check-gplace
+ci: model-test cases-check bench mutants early check-place
 
 # Everything, outside CI
 signoff: gds
