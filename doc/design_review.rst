@@ -111,13 +111,13 @@ runs as in the run table under runs/.
        VSS feed column, feed points of both rails over the schedule store.
      - sign-off ir check with these sources; floorplan check in CI holds the
        bank columns to the feed lattice
-     - open
+     - floorplan part closed: the check in CI holds both bank columns within 21 nm of their feed midpoints (run D2); the ir check is not yet run
    * - DR-12
      - Estimates moved (7,500 flops, core about 169 x 121 um, cell power).
      - low
      - Budgets updated, output registers gated.
      - cell count of the first synthesis; idle power script
-     - open
+     - cell count taken (run S1: 93,780 cells and 11,761 flops, far above the estimate); the idle power script is not yet written
    * - DR-13
      - The residual stream reported the stuffing as demand. With F = 2148 and
        each diagonal pair at 100, 992 entries of 64 slots of pure filling were

@@ -380,6 +380,12 @@ Decomposition budget
    * - worst case
      - 2,901
 
+As built, the sums read the frozen set in cycles 3 to 258, the slack step
+starts in cycle 261, the filling reads the set again in cycles 295 to 550, and
+the filling with its remainder placement is done by cycle 749 at the latest.
+A peel takes 14 cycles with 16 lanes and 18 with 8, and a threshold halving
+with its scan takes 72 cycles.
+
 The bench measures the slowest frame of its workload as ``frame_cycles``
 (cycles from ``frm_sync`` to the first residual beat), which must stay at or
 below 4,000.
@@ -662,33 +668,79 @@ Floorplan and clocking
 
 The outline is a 1.4:1 rectangle at 52% starting utilization, cells and macros
 over the core. The macros cover 3,948 um2 (4 x 8.36 x 42.0, 16 x 5.51 x 11.2
-and 33.25 x 46.8). The exact outline follows the first synthesis and is given
-with the run that produced it in the run records. The data flows west to east.
+and 33.25 x 46.8 um). The floorplan script derives the outline from the
+synthesized netlist, so it moves with the RTL until the RTL is frozen. At
+LANES = 8 the first synthesis gave 11,098 um2 of cells (run S2 in the run
+records), so the core is (11,098 + 3,948) / 0.52 = 28,935 um2, which at 1.4:1
+is 201.3 x 143.8 um, snapped to 201.258 x 143.640 um on the 0.054 um site and
+the 0.27 um row. A margin of 2.16 um on each side keeps the core corner on the
+M4 and M5 track grids, so the die is 205.578 x 147.960 um. The plan's 169 x
+121 um assumed 6,500 um2 of cells.
+
+The data flows west to east. Coordinates below are in um from the die's
+lower left corner.
 
 * The four demand macros stand near the west edge in two columns of two, pins
-  facing east, with a channel between the columns for their pins. The report
-  registers sit at the west pins and ``demand_acc`` beside the macros.
+  facing east (mirrored), set 0 in the western column at x = 8.64 and set 1
+  at x = 27.00, with a 10 um channel between the columns for the first
+  column's pins. The band of 6.5 um west of them holds the report registers
+  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 31.968 to
+  115.968, centred on the core.
 * ``wrf_stuff`` sits between the demand macros and the working banks.
-* The 16 working banks stand in two columns of eight (8 x 11.2 = 89.6 um tall)
-  on either side of the flag and matching array, banks 0 to 7 on the left and
-  8 to 15 on the right. The left column is mirrored so that both columns face
-  the array with their pins. Each lane sits between its bank's pins and the
-  array, and the minimum tree sits at the array's centre.
+* The 16 working banks stand in two columns of eight on either side of the
+  flag and matching array, banks 0 to 7 on the left and 8 to 15 on the right.
+  Banks are stacked on a pitch of 11.232 um (11.2 um rounded up to whole M4
+  tracks of 0.048 um, so every bank's pins stay on track), so a column is
+  7 x 11.232 + 11.2 = 89.824 um tall, from y = 29.088 to 118.912. The left
+  column is mirrored so that both columns face the array with their pins.
+  The column centres are x = 72.145 and 132.139, each midway between a VDD
+  and a VSS feed column (72.16 and 132.16, snapped to the site grid). Each
+  lane sits between its bank's pins and the array, and the minimum tree sits
+  at the array's centre.
 * The schedule store is in the north-east corner with its pins facing west,
-  and ``playout`` and ``res_stream`` fill the band below it, beside the east
-  pins.
+  at x = 170.154 to 203.404 and y = 98.976 to 145.776, and ``playout`` and
+  ``res_stream`` fill the band below it, beside the east pins.
 * ``ring_node`` sits at the south edge by its pins.
+
+Pins are grouped by interface: 29 on the west edge, 229 on the east, 106 on
+the south and 20 on the north, on M4 on the west and east edges and M5 on
+the north and south edges.
 
 The power grid uses M1 and M2 rails, vertical M5, horizontal M6 and vertical
 M7 straps, each layer's straps covering at most a fifth of its tracks, and M5
-straps over every SRAM to reach its M4 pins. The chip's grid feeds each rail
-at points on the block's M7 straps, on a 20 um square grid with VSS offset by
-half a pitch in both directions, and these are the sign-off feed points. Each
-bank column stands midway between a VDD and a VSS feed column, and feed
-points of both rails fall over the schedule store. A bank column draws about
-23 mA a rail from a strip 5.5 um wide, and about 10 mA for each feed point at
-a 40 um pitch already costs 17 to 21 mV of the 21 mV allowed (3% of 0.7 V),
-which is why the pitch is 20 um.
+straps over every SRAM to reach its M4 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Share of the tracks (run D2)
+   * - M1, M2
+     - 18 nm rails on every row (0.54 um pitch)
+     -
+   * - M5
+     - 0.12 um, a VDD and a VSS strap every 5.4 um
+     - 7.3%
+   * - M6
+     - 0.288 um, a VDD and a VSS strap every 5.4 um
+     - 13.9%
+   * - M7
+     - 0.544 um, VDD every 20 um on the feed columns, VSS 10 um east of them
+     - 6.2%
+   * - M5 over each SRAM
+     - 0.12 um every 2.4 um, joining its M4 rails to the M6 straps
+     -
+
+The chip's grid feeds each rail at points on the block's M7 straps, on a 20 um
+square grid with VSS offset by half a pitch in both directions, and these are
+the sign-off feed points. VDD points lie at (7.16 + 20 i, 7.16 + 20 j) and VSS
+points at (17.16 + 20 i, 17.16 + 20 j), 70 of each, of which 2 VDD and 4 VSS
+points fall over the schedule store. A bank column draws about 23 mA a rail
+from a strip 5.5 um wide, and about 10 mA for each feed point at a 40 um
+pitch already costs 17 to 21 mV of the 21 mV allowed (3% of 0.7 V), which is
+why the pitch is 20 um. The feed points are written by flow/power_sources.tcl
+from the floorplan into the sign-off configuration.
 
 The ``core_clk`` tree starts at the north pin. Unit clock gates sit at the
 units' edges near the trunk, and the configuration and residual output

@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+Timing is at the slow corner with 5% derates and 35 ps of setup uncertainty,
+in the flow's merged mode, with ideal clocks before the tree. No run has
+reached global routing, so overflow and DRC counts do not exist yet. Area is
+standard cells plus 3,948 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - eeb68a3
+     - synthesis, LANES 16
+     -
+     -
+     -
+     -
+     -
+     - 15,248
+     - s1_first_synthesis.rst
+   * - S2
+     - d87b831
+     - synthesis, LANES 8
+     -
+     -
+     -
+     -
+     -
+     - 15,001
+     - s1_first_synthesis.rst
+   * - D1
+     - eeb68a3
+     - detailed placement
+     - +33.4
+     -
+     - -10.3
+     -
+     -
+     -
+     - d1_flow_bringup.rst
+   * - D2
+     - d87b831
+     - detailed placement
+     - -41.2
+     - -343.6
+     -
+     -
+     -
+     -
+     - d1_flow_bringup.rst
+   * - P1
+     - bd25f5a
+     - detailed placement
+     - -10.1
+     - -20.5
+     - -9.6
+     -
+     -
+     - 15,769
+     - p1_place.rst
+   * - X1
+     - 53c51c6 + region
+     - detailed placement, failed
+     - -154.0
+     - -1,532.5
+     - -10.9
+     -
+     -
+     -
+     - x1_peel_region.rst
+   * - P2
+     - 53c51c6
+     - detailed placement (CI)
+     - -10.1
+     - -20.5
+     - -9.6
+     -
+     -
+     - 15,769
+     - p2_place.rst
+
+C1 (c1_check_faults.rst) records the floorplan check on damaged databases.
