@@ -125,8 +125,8 @@ with sby timed out after 10 minutes).
 | sim/ | behavioural models of the three SRAM macros |
 | model/ | bit-exact reference model and its unit tests |
 | tests/cases/ | test cases written by gen_cases.py from the model |
-| tb/ | top-level testbench and its pending list |
+| tb/ | top-level testbench |
 | constraints/ | SDC for the modes func, shift and the flow's merged mode |
 | flow/ | platform script, ORFS configuration, Tcl hooks, floorplan check, layout picture |
-| signoff/ | sign-off configuration, locked limits, feed points, pending list |
+| signoff/ | sign-off configuration, locked limits, feed points, list of open items |
 | runs/ | run table, run records and layout pictures |
