@@ -91,4 +91,6 @@ standard cells plus 3,948 um2 of macros.
      - 15,769
      - p2_place.rst
 
+T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
+WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.
 C1 (c1_check_faults.rst) records the floorplan check on damaged databases.
