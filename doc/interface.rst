@@ -358,8 +358,9 @@ Ring reset in mid-transfer
 First cycle after each reset
    The internal reset of a domain is released from the fourth rising edge of
    its clock after the pin rises (one edge later if the rise comes too close
-   to an edge). For the core, ``rpt_ready`` rises 256 cycles after that, and
-   the first report offered then is taken. A frame sync in the first cycle
+   to an edge). For the core, ``rpt_ready`` rises 257 cycles after that (the
+   256-cycle clear, then the ready register), and the first report offered
+   then is taken. A frame sync in the first cycle
    after the core reset ends is taken as a boundary and counted as skipped,
    since no set has been received yet. For the ring, a word offered on the
    fifth rising edge after ``ring_rst_n`` rises is taken and answered. Words

@@ -95,8 +95,11 @@ models of all three macros. They write the new word, return the old word on a
 read in the cycle of a write to the same address, and return unknown data in a
 cycle after the chip enable was low.
 
-LANES is the sizing parameter of the top level. It is 16 (one lane per bank)
-or 8 (one lane per two banks, two more cycles a peel).
+LANES is the sizing parameter of the top level. It may be 16 (one lane per
+bank) or 8 (one lane per two banks, four more cycles a peel as built). It is 8,
+chosen after the first synthesis (run S1 in the run records), because a lane
+is only about 760 cells and the design is far above the planned size either
+way.
 
 Clocks, resets and modes
 ========================
