@@ -48,8 +48,8 @@ play-out below it, and the ring node at the south edge. The flag and
 matching array do not sit between the bank columns as planned but in a band
 along the north edge above them, and the filling logic fills the space round
 the demand macros and below the banks. Timing meets all the same, but the
-scan path from the banks to the flags is longer than planned; a region for
-the peel group is the first thing to try when the clock tree is built.
+scan path from the banks to the flags is longer than planned. A region for
+the peel group was tried next (run X1).
 
 The floorplan check on this database failed on 7,834 repair and legalization
 buffers whose VDD and VSS pins were on no net, since ORFS connects supplies

@@ -99,9 +99,9 @@ installs what is missing and calls it. It takes about 37 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make bench`, `make mutants`, `make early`, and `make signoff` (everything to
-GDS and the whole sign-off run; the stages after placement are not yet
+GDS and the whole sign-off run, whose stages after placement are not yet
 filled in).
-build/ may be a link to a folder outside the checkout; every result is rebuilt
+build/ may be a link to a folder outside the checkout. Every result is rebuilt
 from committed files, and a stage runs again only when the content of its
 inputs changes.
 
