@@ -7,7 +7,7 @@ at most 32 weighted permutations with a 32 x 32 wrapped wavefront arbiter. The
 permutations are played to the optical driver in the next frame, and the
 leftover demand is streamed to the electrical packet scheduler. Configuration
 and status registers sit on the chip's register ring. The block is one flat
-level on ASAP7 with the metal stack cut to M1 to M7, closed at 850 MHz, with
+level on ASAP7 with the metal stack cut to M1 to M7, built for 850 MHz, with
 21 SRAM macros.
 
 ![Placed layout, cells coloured by unit](runs/place_layout.png)
