@@ -20,7 +20,7 @@ Packet Switches" (Section 4.1), with the first wave rotated from one matching
 to the next.
 
 The block is one flat level, ``gully_sched``, on ASAP7 with the metal stack cut
-to M1 to M7, closed at 850 MHz.
+to M1 to M7, for a core clock of 850 MHz.
 
 Units
 =====
