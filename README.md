@@ -120,7 +120,7 @@ with sby timed out after 10 minutes).
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module a file |
 | sim/ | behavioural models of the three SRAM macros |
 | model/ | bit-exact reference model and its unit tests |
