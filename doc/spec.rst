@@ -250,7 +250,10 @@ corner pass then places them:
        if u[i] == 0: i += 1  else: j += 1
 
 The pass takes at most 63 steps, since every step exhausts a row or a
-column, and each amount is at most 128 (8 bits). An admissible frame then sums
+column, and each amount is at most 128 (8 bits). A step takes four cycles:
+the bank read, a cycle that registers the read word, the add and the write.
+The register keeps the macro's access time and the 16-bank select out of the
+adder's cycle. An admissible frame then sums
 to exactly F in every row and column. An oversubscribed row or column gets no
 slack, and the cap on the weights below keeps its schedule inside the frame.
 The remainder list (at most 63 entries of source, destination and amount)
@@ -372,8 +375,8 @@ Decomposition budget
      - 12
    * - filling, written to the working banks
      - 265
-   * - remainder placement, 63 steps at most, three cycles each
-     - 190
+   * - remainder placement, 63 steps at most, four cycles each
+     - 253
    * - first flag scan
      - 70
    * - 32 accepted peels
@@ -381,11 +384,11 @@ Decomposition budget
    * - 20 threshold halvings, each a matching and a scan
      - 1,520
    * - worst case
-     - 2,901
+     - 2,964
 
 As built, the sums read the frozen set in cycles 3 to 258, the slack step
 starts in cycle 261, the filling reads the set again in cycles 295 to 550, and
-the filling with its remainder placement is done by cycle 749 at the latest.
+the filling with its remainder placement is done by cycle 812 at the latest.
 A peel takes 14 cycles with 16 lanes and 18 with 8, and a threshold halving
 with its scan takes 72 cycles.
 

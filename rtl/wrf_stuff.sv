@@ -47,6 +47,7 @@ module wrf_stuff (
     FILL,
     FILL_WAIT,
     PLACE_READ,
+    PLACE_HOLD,
     PLACE_ADD,
     PLACE_WRITE,
     FINISH
@@ -199,6 +200,7 @@ module wrf_stuff (
   logic [20:0]        place_u_held;
   logic [20:0]        place_v_held;
   logic               place_row_done;
+  logic [20:0]        place_data;
   logic [20:0]        place_entry;
   logic [3:0]         place_bank;
   logic               place_open;
@@ -294,7 +296,8 @@ module wrf_stuff (
             state <= PLACE_READ;
         end
 
-        PLACE_READ: state <= PLACE_ADD;
+        PLACE_READ: state <= PLACE_HOLD;
+        PLACE_HOLD: state <= PLACE_ADD;
         PLACE_ADD: state <= PLACE_WRITE;
 
         PLACE_WRITE: begin
@@ -484,7 +487,14 @@ module wrf_stuff (
     end
   end
 
-  assign place_entry = bank_rdata[place_bank] + place_amount;
+  // The bank's read word is registered before the add, so that the macro's
+  // access time and the 16-bank select take a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (state == PLACE_HOLD)
+      place_data <= bank_rdata[place_bank];
+  end
+
+  assign place_entry = place_data + place_amount;
 
   always_ff @(posedge clk) begin
     if (state == FILL_WAIT) begin
@@ -705,7 +715,7 @@ module wrf_stuff (
 
   assign place_open = place_row != 6'd32 && place_column != 6'd32;
   assign place_load = (state == FILL_WAIT && step_count == 5'd5) || state == PLACE_WRITE;
-  assign place_step = state == PLACE_READ || state == PLACE_ADD;
+  assign place_step = state == PLACE_READ || state == PLACE_HOLD || state == PLACE_ADD;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -752,7 +762,7 @@ module wrf_stuff (
         even_data_hi <= place_entry;
       else
         even_data_lo <= place_entry;
-    end else if (state != PLACE_READ) begin
+    end else if (state != PLACE_READ && state != PLACE_HOLD) begin
       for (int b = 0; b < 16; b++)
         wm_addr[b] <= even_hit[b % 8] ? {s4_row[0], s4_pair, 1'b0}
                                       : {odd_hold_row[0], odd_hold_pair, 1'b1};
