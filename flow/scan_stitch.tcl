@@ -109,6 +109,47 @@ proc snake {flops} {
   return [lmap entry [concat $west $east] {lindex $entry 0}]
 }
 
+# The clock gate nearest a flop on its clock path, or none for a flop on
+# the free trunk
+proc gate_of {flop} {
+  set iterm [$flop findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set iterm [input_of $inst]
+  }
+  return ""
+}
+
+# A strip is shifted one gate domain after the other, so that a stage and
+# the next share a branch of the tree and need no hold buffer. Each snake
+# starts and ends near the north edge, so the jumps between domains stay
+# short.
+proc snake_by_gate {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [gate_of $flop] $flop
+  }
+  set order {}
+  foreach gate [lsort [dict keys $groups]] {
+    lappend order {*}[snake [dict get $groups $gate]]
+  }
+  return $order
+}
+
 # The port's net, or the output net of the buffer that the flow put on it
 proc scan_input_net {port} {
   set net [$port getNet]
@@ -189,9 +230,9 @@ set chains {}
 for {set strip 0} {$strip < 7} {incr strip} {
   set first [expr {$strip * $count / 7}]
   set last [expr {($strip + 1) * $count / 7 - 1}]
-  dict set chains [lindex $core_chains $strip] [snake [lrange $by_x $first $last]]
+  dict set chains [lindex $core_chains $strip] [snake_by_gate [lrange $by_x $first $last]]
 }
-dict set chains 7 [snake $ring_flops]
+dict set chains 7 [snake_by_gate $ring_flops]
 
 # No chain may end on a synchronizer's first stage, whose output would
 # then leave the block. The nearest flop that samples only its own clock
@@ -229,8 +270,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
     incr order
   }
   replace_tie [$block findBTerm "scan_out\[$chain\]"] $net
-  puts [format "scan_stitch: chain %d, %s, %d flops, from %s to %s" $chain \
-    [dict get $domains [[lindex $flops 0] getName]] [llength $flops] \
+  set gates [lsort -unique [lmap flop $flops {gate_of $flop}]]
+  puts [format "scan_stitch: chain %d, %s, %d flops in %d gate domains, from %s to %s" $chain \
+    [dict get $domains [[lindex $flops 0] getName]] [llength $flops] [llength $gates] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 close $chain_file
