@@ -43,6 +43,37 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# Clock-domain crossings
+# The register set goes to ring_clk and the status comes back through
+# four-phase handshakes. Only req and ack cross as signals, each through a
+# two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_set.ack", "u_cdc_set.req", "u_cdc_status.ack", "u_cdc_status.req"]
+reason = "handshake request and acknowledge, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_set.hold", "u_cdc_status.hold"]
+reason = "the holding register is loaded only while req is low and is copied by the destination in the cycle its synchronized req rises, so it is stable whenever it is sampled"
+
+# The resets are asynchronous inputs released through two flops of their
+# own clock. In shift the pins bypass the synchronizers, which the shift
+# mode holds released by case analysis.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released by a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_stage"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released by a two-flop synchronizer on ring_clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

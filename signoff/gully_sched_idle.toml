@@ -1,0 +1,8 @@
+# Idle power: the sign-off power check on the quiet window of the idle run
+include = ["signoff/gully_sched.toml"]
+name = "gully_sched_idle"
+
+[power]
+workload = "test=idle,case=tests/cases/directed.txt"
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"
