@@ -85,9 +85,8 @@ export SETUP_SLACK_MARGIN = 0
 # the block alone, so we keep a margin here.
 export HOLD_SLACK_MARGIN = 15
 
-# Clock tree
-# Port budgets count from the tree's mean arrival, so the constraints are
-# read again once the tree is built and repair runs after that.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Clock tree and routing
+# Their settings have files of their own, so that a change there reruns
+# the flow from the clock tree on and no earlier.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

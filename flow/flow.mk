@@ -25,10 +25,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW_SETTINGS = flow/config.mk flow/flow.mk flow/layer_rc.tcl constraints/gully_sched.sdc
+# A stage's command is part of its digest, so flow.mk itself is no input.
+FLOW_SETTINGS = flow/config.mk flow/layer_rc.tcl constraints/gully_sched.sdc
 
 # Stages
-.PHONY: platform synth floorplan gplace place cts route gds
+.PHONY: platform synth floorplan gplace place cts grt route gds
 
 platform:
 	$(FLOW_STAGE) $(notdir $(FLOW_PLATFORM)) $(PLATFORM_STAMPS) $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -40,7 +41,7 @@ platform:
 # netlist in a second step, so an SDC edit does not cost a synthesis.
 synth: platform
 	$(FLOW_STAGE) yosys $(FLOW_STAMPS) $(FLOW_RESULTS)/1_2_yosys.v \
-	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/flow.mk -- \
+	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(DESIGN_JSON) $(RTL_FILES) flow/config.mk -- \
 	  $(ORFS) do-yosys-canonicalize do-yosys
 	$(FLOW_STAGE) synth $(FLOW_STAMPS) $(FLOW_RESULTS)/1_synth.odb \
 	  $(FLOW_STAMPS)/yosys $(FLOW_SETTINGS) -- \
@@ -63,20 +64,27 @@ place: gplace
 	  $(FLOW_STAMPS)/gplace $(FLOW_SETTINGS) flow/supply_connect.tcl -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Later stages, not yet part of the checked flow
+# Clock tree, routing and GDS, outside CI
 cts: place
 	$(FLOW_STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb \
-	  $(FLOW_STAMPS)/place $(FLOW_SETTINGS) flow/post_cts.tcl -- \
+	  $(FLOW_STAMPS)/place $(FLOW_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl -- \
 	  $(ORFS) do-cts
 
-route: cts
+# Global routing is a stage of its own, so that congestion and timing are
+# judged there before the long detailed route.
+grt: cts
+	$(FLOW_STAGE) grt $(FLOW_STAMPS) $(FLOW_RESULTS)/5_1_grt.odb \
+	  $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) flow/route.mk -- \
+	  $(ORFS) do-5_1_grt
+
+route: grt
 	$(FLOW_STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb \
-	  $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) -- \
-	  $(ORFS) do-route
+	  $(FLOW_STAMPS)/grt $(FLOW_SETTINGS) flow/route.mk -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: route
 	$(FLOW_STAGE) gds $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds \
-	  $(FLOW_STAMPS)/route $(FLOW_SETTINGS) -- \
+	  $(FLOW_STAMPS)/route $(FLOW_SETTINGS) flow/route.mk -- \
 	  $(ORFS) do-finish
 
 # Checks and generated files

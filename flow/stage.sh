@@ -40,6 +40,14 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] && [ -e "$result" ]; then
   exit 0
 fi
 
+# STAGE_RESTAMP=1 takes a kept result as it is, for a change of settings
+# that is known not to touch this stage.
+if [ "${STAGE_RESTAMP:-0}" = 1 ] && [ -e "$result" ]; then
+  echo "$hash" > "$stamp"
+  echo "stage $name: restamped, keeping $result"
+  exit 0
+fi
+
 rm -f "$stamp"
 echo "stage $name: running"
 "$@"

@@ -1,0 +1,13 @@
+# Clock tree settings of gully_sched (included by config.mk)
+
+# Clock tree
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once the tree is built and repair runs after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Levels are balanced across the unit clock gates, whose branches hold
+# most of the registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
