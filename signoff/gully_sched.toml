@@ -79,3 +79,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement; the RTL leaves scan_in unread and scan_out tied low"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst = test_mode ? ~rst_n_in : reset_stage[1];"]
+reason = "the raw-pin bypass serves scan test only, and functional operation and every bench run hold test_mode at 0"
+
+[[coverage.exclude]]
+module = "playout"
+text = ["end else if (load_now) begin"]
+reason = "cfg_conn and cfg_perm are clocked through a gate that opens only for a load or a reset, so their hold arm is reached only with scan_en high; the same line on cfg_load matches too and is reached by every play-out"
+
+[[coverage.exclude]]
+module = "peel_ctrl"
+text = ["end else if (!pending_q) begin"]
+reason = "the store takes a configuration's write in the cycle after it is raised, because its one-entry buffer has drained since the previous peel, so pending_q is low long before a SETTLE wait runs out"
+
+[[coverage.exclude]]
+module = "peel_ctrl"
+text = ["if (!pending_q && !st_wr_busy)"]
+reason = "DRAIN starts at least three cycles after the last write was raised (five at LANES = 8), and during a decomposition play-out reads come at least four cycles apart, so the write has left pending_q and the store buffer by then"
+
+[[coverage.exclude]]
+module = "cdc_handshake"
+text = ["else if (!ack_sync)"]
+reason = "at the specified clocks the settle count outlasts the acknowledge: 32 core cycles (37.6 ns) against at most three ring edges and two core edges (33.5 ns) for the status, 4 ring cycles against three core and two ring edges for the set"

@@ -1392,6 +1392,89 @@ module gully_sched_tb;
     case_start();
     run_case(0, frames.size() - 1);
     drain(40000);
+    store_sweep();
+  endtask
+
+  // Weight 8 on the diagonal and 4 beside it, under F = 12, leave no slack.
+  // The diagonal is peeled at threshold 8, the next matching is empty and
+  // dropped, and the shifted diagonal follows at threshold 4.
+  function automatic decomp_t stepped_decomp(int wave);
+    decomp_t      d = new();
+    logic [159:0] identity = '0;
+    logic [159:0] shifted = '0;
+    for (int i = 0; i < 32; i++) begin
+      identity[5*i +: 5] = 5'(i);
+      shifted[5*i +: 5] = 5'(i + 1);
+    end
+    d.conn = '{32'hffff_ffff, 32'hffff_ffff};
+    d.perm = '{identity, shifted};
+    d.weight = '{8, 4};
+    d.configs = 2;
+    d.slots = 12;
+    d.closed = 1;
+    d.beat_src = '{31};
+    d.beat_dst = '{31};
+    d.beat_count = '{0};
+    d.wave = wave % 32;
+    d.name = "stepped frame";
+    return d;
+  endfunction
+
+  task automatic queue_stepped();
+    for (int i = 0; i < 32; i++) begin
+      queued_src.push_back(i);
+      queued_dst.push_back(i);
+      queued_count.push_back(8);
+      queued_src.push_back(i);
+      queued_dst.push_back((i + 1) % 32);
+      queued_count.push_back(4);
+    end
+  endtask
+
+  task automatic stepped_sync(decomp_t d, int guard);
+    sync_plan_t p = new();
+    p.decomp = d;
+    p.guard = guard;
+    p.slot = 1;
+    sync_at_gap(p);
+  endtask
+
+  // Play-out read against the store write. The stepped schedule is played
+  // while the same demand is decomposed again. The guard moves the read for
+  // configuration 1 (cycle G + 10) by one cycle a frame, from 10 cycles before
+  // LAST_CYCLES to one after, across the decomposition's last store write. The
+  // first play-out has no guard, so its configuration 1 lasts exactly four
+  // cycles.
+  task automatic store_sweep();
+    logic [31:0] data;
+    int          wave = wave_expected;
+    int          guard = 0;
+    int          last = 0;
+
+    sets.push_back(make_set(12, 32, 1, 0, 0, 1));
+    program_set(sets.size() - 1);
+    stepped_sync(empty_decomp(), 0);
+    queue_stepped();
+    wave += 3;
+    stepped_sync(stepped_decomp(wave), 0);
+    queue_stepped();
+    drain();
+    reg_read(8'h16, data);
+    last = data;
+    note($sformatf("stepped frame: LAST_CYCLES %0d", last));
+    for (int k = 0; k <= 12; k++) begin
+      if (k > 0) begin
+        guard = last - 21 + k;
+        sets.push_back(make_set(12, 32, 1, 0, guard, 1));
+        program_set(sets.size() - 1);
+      end
+      wave += 3;
+      stepped_sync(stepped_decomp(wave), guard);
+      if (k < 12)
+        queue_stepped();
+    end
+    stepped_sync(empty_decomp(), guard);
+    drain();
   endtask
 
   task automatic test_idle();
@@ -1453,7 +1536,7 @@ module gully_sched_tb;
       @(negedge core_clk);
       #0.1;
       if (cfg_load || cfg_conn != conn || cfg_perm != perm || cfg_guard != guard || res_valid
-          || !rpt_ready || ring_out_valid || scan_out != 0) begin
+          || !rpt_ready || ring_out_valid) begin
         fail("outputs moved during the idle window");
         break;
       end
@@ -1830,10 +1913,14 @@ module gully_sched_tb;
   // during the division, on the frame of the largest FRAME_SLOTS.
   int last_cycles = 0;
 
+  // The frame sync of frame 1 waits for the stream of frame 0 to end. How long
+  // that stream runs is the block's own timing, and one still open at the next
+  // slack step would be cut and counted in RES_CUTS.
   task automatic overrun_prefix(int gap_first);
     ensure_committed(frames[1].set_index);
     sync_at_gap(case_plan(0, 0), 0);
     queue_reports(0);
+    drain();
     sync_at_gap(case_plan(1, 0), gap_first);
   endtask
 
