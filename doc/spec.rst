@@ -764,4 +764,6 @@ There are 8 scan chains, ordered by placement. Chains 0 to 6 hold the
 clocks. Only the reset synchronizers' first two stages stay off the chains,
 and no chain ends on a synchronizer's first stage. Clock gates are open while
 ``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied
-low, and the flow stitches the chains after placement.
+low, and the flow stitches the chains after placement. In the netlist each
+``scan_out`` follows the last flop of its chain in every mode, so it has no
+defined value outside scan test.

@@ -18,7 +18,7 @@ module match_array (
   logic [2:0][31:0] row_free_out;
   logic [2:0][31:0] col_free_out;
   logic [3:0][31:0] stage_grant;
-  logic [3:0][31:0][2:0] stage_offset;
+  logic [2:0] stage_offset [4][32];
 
   logic [31:0]      granted_q;
   logic [31:0][4:0] position_q;
@@ -29,6 +29,7 @@ module match_array (
     logic [31:0] col_free;
     logic [31:0] col_next;
     logic [31:0] grant;
+    logic [31:0] flag_row;
 
     for (int m = 0; m < 4; m++) begin
       if (m == 0) begin
@@ -39,11 +40,14 @@ module match_array (
         col_free = col_free_q[m-1];
       end
       stage_grant[m] = '0;
-      stage_offset[m] = '0;
+      for (int i = 0; i < 32; i++)
+        stage_offset[m][i] = 3'd0;
 
       for (int w = 0; w < 8; w++) begin
-        for (int i = 0; i < 32; i++)
-          grant[i] = flags[i][8*m+w] & row_free[i] & col_free[i];
+        for (int i = 0; i < 32; i++) begin
+          flag_row = flags[i];
+          grant[i] = flag_row[8*m+w] & row_free[i] & col_free[i];
+        end
 
         for (int i = 0; i < 32; i++) begin
           col_next[(i+1)%32] = col_free[i] & ~grant[i];
@@ -81,10 +85,10 @@ module match_array (
       for (int i = 0; i < 32; i++) begin
         granted_q[i] <= |{stage_grant[3][i], stage_grant[2][i],
                           stage_grant[1][i], stage_grant[0][i]};
-        position_q[i][4] <= stage_grant[3][i] | stage_grant[2][i];
-        position_q[i][3] <= stage_grant[3][i] | stage_grant[1][i];
-        position_q[i][2:0] <= stage_offset[3][i] | stage_offset[2][i]
-                            | stage_offset[1][i] | stage_offset[0][i];
+        position_q[i] <= {stage_grant[3][i] | stage_grant[2][i],
+                          stage_grant[3][i] | stage_grant[1][i],
+                          stage_offset[3][i] | stage_offset[2][i]
+                          | stage_offset[1][i] | stage_offset[0][i]};
       end
     end
   end

@@ -79,12 +79,23 @@ module playout (
     if (rst || frame_start) begin
       phase <= WAIT;
     end else if (load_now) begin
-      phase <= arrive_close ? WAIT : PRODUCT;
+      if (arrive_close)
+        phase <= WAIT;
+      else
+        phase <= PRODUCT;
     end else begin
       case (phase)
         PRODUCT: phase <= PERIOD;
-        PERIOD: phase <= short_period ? WAIT : COUNT;
-        COUNT: phase <= (remaining == 30'd5) ? WAIT : COUNT;
+        PERIOD: begin
+          if (short_period)
+            phase <= WAIT;
+          else
+            phase <= COUNT;
+        end
+        COUNT: begin
+          if (remaining == 30'd5)
+            phase <= WAIT;
+        end
         default: ;
       endcase
     end

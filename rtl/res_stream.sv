@@ -161,7 +161,7 @@ module res_stream (
 
   always_ff @(posedge clk) begin
     if (push)
-      queue[write_pointer[2:0]] <= '{last: stage_pair[6] == 10'h3ff, pair: stage_pair[6], count: leftover};
+      queue[write_pointer[2:0]] <= {stage_pair[6] == 10'h3ff, stage_pair[6], leftover};
   end
 
   always_ff @(posedge clk) begin

@@ -252,7 +252,10 @@ module wrf_stuff (
           step_count <= 5'd0;
           if (read_count == 8'hff) begin
             frz_re <= 1'b0;
-            state <= (state == SUM) ? SUM_WAIT : FILL_WAIT;
+            if (state == SUM)
+              state <= SUM_WAIT;
+            else
+              state <= FILL_WAIT;
           end
         end
 
@@ -270,7 +273,10 @@ module wrf_stuff (
 
         NORMALIZE: begin
           step_count <= 5'd0;
-          state <= (total == 26'd0) ? FACTOR : DIVIDE;
+          if (total == 26'd0)
+            state <= FACTOR;
+          else
+            state <= DIVIDE;
         end
 
         DIVIDE: begin
