@@ -12,11 +12,12 @@ include flow/flow.mk
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help model-test cases-check bench mutants early check-place ci signoff
+.PHONY: help model-test cases-check bench coverage reset-x mutants early check-place ci signoff
 
 help:
-	@echo "make ci          model tests, case check, bench and mutants, flow through detailed placement, early sign-off, floorplan check"
+	@echo "make ci          model tests, case check, bench, coverage, reset simulation and mutants, flow through detailed placement, early sign-off, floorplan check"
 	@echo "make bench       signoff --only lock,design,bench"
+	@echo "make reset-x     four-state reset simulation under Icarus"
 	@echo "make place       flow through detailed placement (NUM_CORES via FLOW_THREADS, default 8)"
 	@echo "make signoff     the whole flow to GDS and the whole sign-off run"
 
@@ -31,6 +32,12 @@ cases-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+reset-x:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/reset_x.py --out build/reset_x
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
@@ -43,8 +50,55 @@ early: place
 check-place: place
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB)
 
-ci: model-test cases-check bench mutants early check-place
+ci: model-test cases-check bench coverage reset-x mutants early check-place
 
 # Everything, outside CI
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+
+# Own checks
+# Each prints a FIGURE line and PASS or FAIL, and fails on a missing input.
+# The clock skew check runs on the tree's database until a final one exists.
+.PHONY: own-checks stack-shapes slvt-pct strap-share-pct utilization-pct port-skew-ps
+
+PYTHON_EXE ?= python3
+CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
+CHECK_FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
+CHECK_CTS_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CHECK_SPEF ?=
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+stack-shapes:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) checks/stack_shapes.py $(CHECK_GDS)
+
+slvt-pct:
+	ODB=$(CHECK_FINAL_ODB) $(CHECK_OPENROAD) checks/slvt_pct.tcl
+
+strap-share-pct:
+	ODB=$(CHECK_FINAL_ODB) $(CHECK_OPENROAD) checks/strap_share_pct.tcl
+
+utilization-pct:
+	ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_OPENROAD) checks/utilization_pct.tcl
+
+# The slow corner's Liberty files are those that the flow settings name.
+port-skew-ps:
+	SLOW_LIB_FILES="$$(MAKEFLAGS= make -s --no-print-directory -f flow/config.mk -f $(FLOW_PLATFORM)/config.mk \
+	  --eval 'slow-libs: ; @echo $$(SLOW_LIB_FILES)' slow-libs)" \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) ODB=$(CHECK_CTS_ODB) SPEF=$(CHECK_SPEF) \
+	  $(CHECK_OPENROAD) checks/port_skew_ps.tcl
+
+own-checks:
+	@status=0; \
+	for check in stack-shapes slvt-pct strap-share-pct utilization-pct port-skew-ps; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Scan
+# SCAN_ODB runs the check on a netlist written from that database instead,
+# for example $(PLACED_ODB) before a final netlist exists.
+.PHONY: scan-shift
+scan-shift:
+	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(FLOW_RESULTS)/6_final.v) \
+	  --chains $(FLOW_RESULTS)/scan_chains.txt
