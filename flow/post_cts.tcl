@@ -42,11 +42,23 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+proc leaf_input {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "post_cts: [$buffer getName] has no input"
+}
+
 # SRAM clock pins onto the register tree
 # Each macro gets a clock buffer of its own beside its clock pin, driven
-# from the net above the nearest leaf buffer, so the macro is clocked at
-# the same level of the tree as the registers around it.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# from the net above a nearby leaf buffer, so the macro is clocked at the
+# same level of the tree as the registers around it. A macro's clock pin
+# takes 25 fF, so the buffer is the tree's largest, and no net above a
+# leaf takes more than two of them.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_loads {}
 set leaves_of {}
 foreach entry $::sram_clocks {
   lassign $entry name root_name
@@ -63,20 +75,22 @@ foreach entry $::sram_clocks {
   set best ""
   set best_distance 0
   foreach net $leaves {
-    lassign [[[clock_driver $net] getInst] getLocation] x y
+    set candidate [[clock_driver $net] getInst]
+    set above [leaf_input $candidate]
+    if {[dict exists $sram_loads [$above getName]] && [dict get $sram_loads [$above getName]] >= 2} continue
+    lassign [$candidate getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  set leaf_buffer [[clock_driver $best] getInst]
-  set parent ""
-  foreach leaf_iterm [$leaf_buffer getITerms] {
-    if {[$leaf_iterm getSigType] eq "SIGNAL" && [$leaf_iterm isInputSignal]} {
-      set parent [$leaf_iterm getNet]
-    }
+  if {$best eq ""} {
+    error "post_cts: no free net above a leaf for $name"
   }
+  set leaf_buffer [[clock_driver $best] getInst]
+  set parent [leaf_input $leaf_buffer]
+  dict incr sram_loads [$parent getName]
   set buffer_name "clkbuf_sram_[string map {\\ {} [ _ ] _ . _} $name]"
   set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   set net [odb::dbNet_create $block "${buffer_name}_clk"]
