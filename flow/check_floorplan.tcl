@@ -52,18 +52,19 @@ foreach name {MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FEED_PITC
 item "routing layers" [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M7"}] \
   "MAX_ROUTING_LAYER = [dict get $settings MAX_ROUTING_LAYER]"
 
-# Placed database and synthesized netlist
+# Placed database and the floorplan's netlist, with its scan flops
 set placed [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$results/3_place.odb"}]
 need_file $placed
-need_file $results/1_synth.odb
+need_file $results/2_floorplan.odb
 need_file $results/scan_chains.txt
 need_file signoff/gully_sched.sources.toml
 
 set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $results/1_synth.odb
+odb::read_db $synth_db $results/2_floorplan.odb
 set synth_area 0.0
 foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
   set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 odb::dbDatabase_destroy $synth_db
@@ -444,24 +445,27 @@ proc source_of {iterm} {
 }
 # The port that a scan output finally drives, past buffers
 proc port_after {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach port [$net getBTerms] {
-      if {[string match scan_out* [string map {\\ {}} [$port getName]]]} {
-        return [string map {\\ {}} [$port getName]]
+  set nets [list [$iterm getNet]]
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach port [$net getBTerms] {
+        if {[string match scan_out* [string map {\\ {}} [$port getName]]]} {
+          return [string map {\\ {}} [$port getName]]
+        }
       }
-    }
-    set next "NULL"
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
+          foreach output [[$load getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
           }
         }
       }
     }
-    set net $next
+    set nets $next
   }
   return ""
 }

@@ -1,13 +1,22 @@
-# Core outline from the synthesized netlist
+# Core outline from the synthesized netlist with its scan flops
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Cell and macro area
+# Each flop counts at the area of the scan flop that replaces it after the
+# floorplan (scan_replace.tcl), so the core holds the utilization with scan.
 set netlist_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive threshold]} {
+    set scan_master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_$threshold"]
+    if {$scan_master eq "NULL"} {
+      error "floorplan: no scan twin for [$master getName]"
+    }
+    set master $scan_master
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set netlist_area [expr {$netlist_area + $area}]
   if {[$master isBlock]} {

@@ -11,98 +11,71 @@ proc clock_driver {net} {
   return NULL
 }
 
-# Leaf nets of a tree: nets below the root, through buffers only, that
-# clock at least one register
-proc tree_leaves {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      set clocks_register 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-          set clocks_register 1
-        } elseif {[string match BUF* [$master getName]]} {
-          foreach out [[$iterm getInst] getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-      if {$clocks_register && $net ne $root} {
-        lappend leaves $net
-      }
-    }
-    set nets $next
-  }
-  return $leaves
+# SRAM clock tree
+# The 21 macros get a small tree of their own from the register trunk's
+# root net, three levels of BUFx12: a root beside the trunk's first buffer,
+# one buffer for each column of macros, and one for every two macros of a
+# column beside their clock pins. The macros are then clocked close to the
+# registers and load none of the register tree's nets.
+set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set trunk [$block findNet core_clk_regs]
+if {$trunk eq "NULL"} {
+  error "post_cts: the tree builder left no net core_clk_regs"
 }
 
-proc leaf_input {buffer} {
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "post_cts: [$buffer getName] has no input"
+proc clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
-# SRAM clock pins onto the register tree
-# Each macro gets a clock buffer of its own beside its clock pin, driven
-# from the net above a nearby leaf buffer, so the macro is clocked at the
-# same level of the tree as the registers around it. A macro's clock pin
-# takes 25 fF, so the buffer is the tree's largest, and no net above a
-# leaf takes more than two of them.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_loads {}
-set leaves_of {}
+lassign [[[clock_driver $trunk] getInst] getLocation] trunk_x trunk_y
+set root_net [clock_buffer clkbuf_sram_root $trunk $trunk_x [expr {$trunk_y - 1080}]]
+
+# Columns: macros whose clock pins share an x within 10 um
+set pins {}
 foreach entry $::sram_clocks {
   lassign $entry name root_name
-  if {![dict exists $leaves_of $root_name]} {
-    dict set leaves_of $root_name [tree_leaves [$block findNet $root_name]]
+  if {$root_name ne "core_clk"} {
+    error "post_cts: $name was clocked from $root_name, not core_clk"
   }
-  set leaves [dict get $leaves_of $root_name]
-  if {[llength $leaves] == 0} {
-    error "post_cts: the tree of $root_name has no leaf for $name"
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] ok x y
+  lappend pins [list $iterm $x $y]
+}
+set columns {}
+foreach pin [lsort -integer -index 1 $pins] {
+  if {[llength $columns] > 0 && [lindex $pin 1] - [lindex $columns end 0 1] < 10000} {
+    lset columns end [concat [lindex $columns end] [list $pin]]
+  } else {
+    lappend columns [list $pin]
   }
-  set macro [$block findInst $name]
-  set iterm [$macro findITerm clk]
-  lassign [$iterm getAvgXY] ok pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach net $leaves {
-    set candidate [[clock_driver $net] getInst]
-    set above [leaf_input $candidate]
-    if {[dict exists $sram_loads [$above getName]] && [dict get $sram_loads [$above getName]] >= 2} continue
-    lassign [$candidate getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+}
+
+set column_index 0
+foreach column $columns {
+  set column [lsort -integer -index 2 $column]
+  set xs [lmap pin $column {lindex $pin 1}]
+  set ys [lmap pin $column {lindex $pin 2}]
+  set x [expr {[lindex [lsort -integer $xs] 0] - 2000}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  set column_net [clock_buffer clkbuf_sram_column_$column_index $root_net $x $y]
+  for {set first 0} {$first < [llength $column]} {incr first 2} {
+    set group [lrange $column $first [expr {$first + 1}]]
+    set group_y [expr {([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]]) / [llength $group]}]
+    set group_net [clock_buffer clkbuf_sram_${column_index}_[expr {$first / 2}] $column_net $x $group_y]
+    foreach pin $group {
+      [lindex $pin 0] connect $group_net
     }
   }
-  if {$best eq ""} {
-    error "post_cts: no free net above a leaf for $name"
-  }
-  set leaf_buffer [[clock_driver $best] getInst]
-  set parent [leaf_input $leaf_buffer]
-  dict incr sram_loads [$parent getName]
-  set buffer_name "clkbuf_sram_[string map {\\ {} [ _ ] _ . _} $name]"
-  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-  set net [odb::dbNet_create $block "${buffer_name}_clk"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set macro_box [$macro getBBox]
-  $buffer setLocation [expr {[$macro_box xMin] - 2000}] [expr {$pin_y - 500}]
-  $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s clock from %s, beside %s (%.1f um away)" $name [$parent getName] \
-    [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  puts "post_cts: SRAM column $column_index, [llength $column] macros near x [expr {$x / 1000.0}] um"
+  incr column_index
 }
 detailed_placement
 global_connect
@@ -111,6 +84,100 @@ estimate_parasitics -placement
 # The port budgets count from the tree's mean arrival, which exists only
 # now. ORFS has dropped SDC_FILE by this stage, hence BLOCK_SDC.
 set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+
+# Free trunk delay
+# The tree builder delays the free trunk to the deepest gated branch, which
+# leaves the port registers on it late against the mean arrival that the
+# port budgets count from. Delay buffers come out of the trunk until those
+# registers sit at the mean.
+proc late_arrival {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc trunk_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    if {[$net getName] eq "core_clk_regs"} {
+      return 1
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+
+set register_pins {}
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins -edge_triggered] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set port_instances {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_instances [get_full_name [[[$end path] pin] instance]] 1
+}
+set clock_pin_names {}
+foreach pin $register_pins {
+  dict set clock_pin_names [get_full_name $pin] 1
+}
+foreach end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    if {[dict exists $clock_pin_names [get_full_name $pin]]} {
+      dict set port_instances [get_full_name [$pin instance]] 1
+      break
+    }
+  }
+}
+set trunk_port_pins {}
+foreach pin $register_pins {
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $port_instances $name] && [trunk_root [sta::sta_to_db_inst [$pin instance]]]} {
+    lappend trunk_port_pins $pin
+  }
+}
+set late [expr {[late_arrival $trunk_port_pins] - [late_arrival $register_pins]}]
+puts [format "post_cts: %d port registers on the free trunk, %.1f ps after the mean of %d registers" \
+  [llength $trunk_port_pins] $late [llength $register_pins]]
+
+# Delay buffers between the root and the trunk's first buffer
+set trunk_buffer [[clock_driver [$block findNet core_clk_regs]] getInst]
+set chain {}
+set net [[$trunk_buffer findITerm A] getNet]
+while {1} {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} break
+  lappend chain [$driver getInst]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set removed 0
+set saved 0.0
+foreach buffer $chain {
+  set step [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+                  - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  if {$saved + $step / 2 > $late} break
+  set saved [expr {$saved + $step}]
+  incr removed
+}
+if {$removed > 0} {
+  set last [lindex $chain [expr {$removed - 1}]]
+  set feed [[$last findITerm A] getNet]
+  [$trunk_buffer findITerm A] connect $feed
+  foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
+    set out [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$out getITerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+}
+puts [format "post_cts: %d of %d delay buffers taken out of the free trunk, about %.1f ps" $removed [llength $chain] $saved]
+
+estimate_parasitics -placement
 source $::env(BLOCK_SDC)
 
 report_clock_skew

@@ -19,8 +19,9 @@ if [ $# -eq 0 ]; then
 fi
 shift
 
-# Each input's name and content, and the command itself. An earlier
-# stage's stamp is an input too, so a change ripples down the flow.
+# Each input's name and content, and the command itself without its thread
+# count. An earlier stage's stamp is an input too, so a change ripples down
+# the flow.
 digest=$(
   for input in "${inputs[@]}"; do
     if [ ! -f "$input" ]; then
@@ -29,7 +30,7 @@ digest=$(
     fi
     printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -d' ' -f1)"
   done
-  printf '%s\n' "$*"
+  printf '%s\n' "$*" | sed 's/NUM_CORES=[0-9]*//'
 )
 hash=$(printf '%s' "$digest" | sha256sum | cut -d' ' -f1)
 
