@@ -53,8 +53,20 @@ check-place: place
 ci: model-test cases-check bench coverage reset-x mutants early check-place
 
 # Everything, outside CI
+# The whole sign-off run, the idle power check on the same netlist and
+# parasitics, and our own checks on the final database. A failure anywhere
+# fails the target, after every check has run.
+IDLE_CONFIG := signoff/gully_sched_idle.toml
+
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
+	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
+	for check in own-checks scan-shift reset-x; do \
+	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	done; \
+	exit $$status
 
 # Own checks
 # Each prints a FIGURE line and PASS or FAIL, and fails on a missing input.

@@ -22,6 +22,9 @@ to the next.
 The block is one flat level, ``gully_sched``, on ASAP7 with the metal stack cut
 to M1 to M7, for a core clock of 850 MHz.
 
+The RTL is frozen. A change to it from here on needs a reason from a report,
+a review or a failing test, and its commit names that reason.
+
 Units
 =====
 
@@ -675,13 +678,14 @@ Floorplan and clocking
 The outline is a 1.4:1 rectangle at 52% starting utilization, cells and macros
 over the core. The macros cover 3,948 um2 (4 x 8.36 x 42.0, 16 x 5.51 x 11.2
 and 33.25 x 46.8 um). The floorplan script derives the outline from the
-synthesized netlist, so it moves with the RTL until the RTL is frozen. At
-LANES = 8 the first synthesis gave 11,098 um2 of cells (run S2 in the run
-records), so the core is (11,098 + 3,948) / 0.52 = 28,935 um2, which at 1.4:1
-is 201.3 x 143.8 um, snapped to 201.258 x 143.640 um on the 0.054 um site and
-the 0.27 um row. A margin of 2.16 um on each side keeps the core corner on the
-M4 and M5 track grids, so the die is 205.578 x 147.960 um. The plan's 169 x
-121 um assumed 6,500 um2 of cells.
+synthesized netlist, counting each flop at the area of the scan flop that
+replaces it after the floorplan. The frozen RTL synthesizes to 12,052.5 um2
+of cells with scan (run R2 in the run records), so the core is (12,052.5 +
+3,948) / 0.52 = 30,770 um2, which at 1.4:1 is 207.6 x 148.3 um, snapped to
+207.576 x 148.230 um on the 0.054 um site and the 0.27 um row. A margin of
+2.16 um on each side keeps the core corner on the M4 and M5 track grids, so
+the die is 211.896 x 152.550 um (32,325 um2). The plan's 169 x 121 um assumed
+6,500 um2 of cells.
 
 The data flows west to east. Coordinates below are in um from the die's
 lower left corner.
@@ -690,21 +694,21 @@ lower left corner.
   facing east (mirrored), set 0 in the western column at x = 8.64 and set 1
   at x = 27.00, with a 10 um channel between the columns for the first
   column's pins. The band of 6.5 um west of them holds the report registers
-  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 31.968 to
-  115.968, centred on the core.
+  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 34.272 to
+  118.272, centred on the core.
 * ``wrf_stuff`` sits between the demand macros and the working banks.
 * The 16 working banks stand in two columns of eight on either side of the
   flag and matching array, banks 0 to 7 on the left and 8 to 15 on the right.
   Banks are stacked on a pitch of 11.232 um (11.2 um rounded up to whole M4
   tracks of 0.048 um, so every bank's pins stay on track), so a column is
-  7 x 11.232 + 11.2 = 89.824 um tall, from y = 29.088 to 118.912. The left
+  7 x 11.232 + 11.2 = 89.824 um tall, from y = 31.344 to 121.168. The left
   column is mirrored so that both columns face the array with their pins.
   The column centres are x = 72.145 and 132.139, each midway between a VDD
   and a VSS feed column (72.16 and 132.16, snapped to the site grid). Each
   lane sits between its bank's pins and the array, and the minimum tree sits
   at the array's centre.
 * The schedule store is in the north-east corner with its pins facing west,
-  at x = 170.154 to 203.404 and y = 98.976 to 145.776, and ``playout`` and
+  at x = 176.472 to 209.722 and y = 103.584 to 150.384, and ``playout`` and
   ``res_stream`` fill the band below it, beside the east pins.
 * ``ring_node`` sits at the south edge by its pins.
 
@@ -741,20 +745,27 @@ straps over every SRAM to reach its M4 pins:
 The chip's grid feeds each rail at points on the block's M7 straps, on a 20 um
 square grid with VSS offset by half a pitch in both directions, and these are
 the sign-off feed points. VDD points lie at (7.16 + 20 i, 7.16 + 20 j) and VSS
-points at (17.16 + 20 i, 17.16 + 20 j), 70 of each, of which 2 VDD and 4 VSS
-points fall over the schedule store. A bank column draws about 23 mA a rail
+points at (17.16 + 20 i, 17.16 + 20 j), 88 VDD and 70 VSS points, of which
+6 VDD and 4 VSS points fall over the schedule store. A bank column draws about 23 mA a rail
 from a strip 5.5 um wide, and about 10 mA for each feed point at a 40 um
 pitch already costs 17 to 21 mV of the 21 mV allowed (3% of 0.7 V), which is
 why the pitch is 20 um. The feed points are written by flow/power_sources.tcl
 from the floorplan into the sign-off configuration.
 
-The ``core_clk`` tree starts at the north pin. Unit clock gates sit at the
-units' edges near the trunk, and the configuration and residual output
+The ``core_clk`` tree starts at the north pin. The unit clock gates stand
+beside the pin, so each gated branch grows from the root and arrives within a
+gate delay of the free trunk, and the configuration and residual output
 registers have gates of their own, since they change only on a new
 configuration or residual beat. When the block is idle only the trunk, the
 play-out counters, the frame-sync and report input registers and the ring
-crossing still toggle. The SRAM clock pins join the register tree after the
-tree is built. ``ring_clk`` has its own small tree at the south edge.
+crossing still toggle. The SRAM clock pins stay off the tree builder's view
+and get a tree of their own after it, three levels of BUFx12 from the free
+trunk's root net, so the macros arrive with the registers (455 to 479 ps
+against a register mean of 464 ps at the slow corner, run T4) and load no
+register net. The tree builder delays the free trunk to the deepest gated
+branch, and the flow then takes delay buffers out of it until the port
+registers on it sit at the mean arrival. ``ring_clk`` has its own small tree
+from the south pin.
 
 Test
 ====
