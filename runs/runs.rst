@@ -3,9 +3,10 @@ Runs
 ====
 
 Timing is at the slow corner with 5% derates and 35 ps of setup uncertainty,
-in the flow's merged mode, with ideal clocks before the tree. No run has
-reached global routing, so overflow and DRC counts do not exist yet. Area is
-standard cells plus 3,948 um2 of macros.
+in the flow's merged mode, with ideal clocks before the tree and the flow's
+own estimates or global-route parasitics up to detailed routing. Area is
+standard cells plus 3,948 um2 of macros. The tree runs give setup after the
+hook's repair, where the hold repair leaves 15 ps of margin.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,86 @@ standard cells plus 3,948 um2 of macros.
      -
      - 15,769
      - p2_place.rst
+   * - P3
+     - b119996, e9d362b
+     - detailed placement
+     - -1.7
+     - -1.7
+     - -6.7
+     -
+     -
+     - 15,810
+     - p3_place.rst
+   * - T2
+     - ea8d7b8
+     - clock tree (R1, first)
+     - -82.3
+     - -2,453.1
+     - +15.0
+     -
+     -
+     -
+     - t2_trees.rst
+   * - T3
+     - 5dbc482 + post_cts
+     - clock tree (R1)
+     - +0.1
+     - 0
+     - +15.0
+     -
+     -
+     -
+     - t2_trees.rst
+   * - T4
+     - scratch
+     - clock tree, SRAM tree
+     - +0.1
+     - 0
+     - +15.0
+     -
+     -
+     -
+     - t2_trees.rst
+   * - G1
+     - R1
+     - global route
+     - -53.1
+     - -1,502.3
+     - +0.8
+     - 0
+     -
+     - 16,843
+     - g1_global_route.rst
+   * - P4
+     - 630b522, 65105bb
+     - detailed placement
+     - +28.0
+     - 0
+     - -9.8
+     -
+     -
+     - 15,873
+     - p3_place.rst
+   * - T5
+     - 65105bb
+     - clock tree (R2)
+     - +0.2
+     - 0
+     - +15.0
+     -
+     -
+     -
+     - t2_trees.rst
+   * - G2
+     - R2
+     - global route
+     - -0.9
+     - -0.9
+     - +15.0
+     - 0
+     -
+     - 16,524
+     - g1_global_route.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -1,5 +1,5 @@
 ===========================================
-T2 to T4: the clock tree with its SRAM hooks
+T2 to T5: the clock tree with its SRAM hooks
 ===========================================
 
 T2 to T4 built the clock tree on placement P3 (commit ea8d7b8 and later, 91,197
@@ -52,22 +52,27 @@ register tree carries no macro load.
      - T2
      - T3
      - T4
+     - T5 (R2)
    * - Setup WNS after the repair (ps)
      - -82.3
      - +0.1
      - +0.1
+     - +0.2
    * - Hold buffers
      - 8,239
      - 5,945
      - 3,348
+     - 2,728
    * - Port register skew, core_clk (ps)
      -
      - 116.8
      - 76.3
+     - 57.1
    * - ``frame_start`` insertion delay (ps)
      - 624
      - 597
      - 564
+     -
 
 The tree builder's latency balancing still puts six delay buffers (about 140
 ps) ahead of the free trunk, to match the deepest gated branch, so the port
@@ -75,12 +80,24 @@ registers on the free trunk stay 59 to 62 ps after the mean in T4. The hook now
 measures that offset after the tree and takes delay buffers out of the trunk
 until those registers sit at the mean. On T4's database two of the six came
 out (50 ps), and the port register skew fell to 41.6 ps, which passes. That
-step was tried on T4's database in a session of its own; it first runs in a
-flow in R2.
+step was tried on T4's database in a session of its own.
+
+T5 is the tree of run R2, on placement P4 with the hook as committed in
+65105bb. The free trunk's port registers came out 14.9 ps after the mean,
+one of four delay buffers came out, and the port register skew was 57.1 ps
+against the limit of 58.8 ps:
+
+.. code-block:: text
+
+   post_cts: 37 port registers on the free trunk, 14.9 ps after the mean of 10947 registers
+   post_cts: 1 of 4 delay buffers taken out of the free trunk, about 25.9 ps
+   core_clk: mean 445.6 ps over 10947 registers, 283 port registers, largest 57.1 ps at u_demand_acc.rpt_ready$_SDFF_PP0_/CLK, limit 58.8 ps
+
+The repair then met setup (+0.2 ps) with 2,728 hold buffers.
 
 The tree builder also warned that ``-balance_levels`` is obsolete (CTS-0132),
 so flow/cts.mk no longer sets CTS_ARGS.
 
-Hold buffers fell from 11,738 in T1 to 3,348 in T4. Ordering the chains by
+Hold buffers fell from 11,738 in T1 to 3,348 in T4 and 2,728 in T5. Ordering the chains by
 gate domain (flow/scan_stitch.tcl) and keeping the macros off the register
 tree account for most of the drop.
