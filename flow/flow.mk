@@ -85,7 +85,7 @@ route: grt
 gds: route
 	$(FLOW_STAGE) gds $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds \
 	  $(FLOW_STAMPS)/route $(FLOW_SETTINGS) flow/route.mk -- \
-	  $(ORFS) do-finish
+	  $(ORFS) do-finish do-gds
 
 # Checks and generated files
 .PHONY: check-floorplan power-sources

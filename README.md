@@ -69,8 +69,8 @@ attempt to move them). Two mutants survive (see Testing).
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD,
-Yosys with read_slang, Verilator 5, KLayout with its Python module, Python 3
-with pytest, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
+Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout with its Python
+module, Python 3 with pytest, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from
 `signoff run signoff/gully_sched.toml` signs the design off.
 
 ## Seven-metal platform
@@ -89,21 +89,43 @@ make ci
 ```
 
 It runs the model's unit tests, checks the case files against the model, runs
-`signoff run signoff/gully_sched.toml --only lock,design,bench` and the mutants,
-takes the flow through detailed placement (synthesis, floorplan, power grid,
-scan swap, global placement with chain stitching, repair and legalization),
-runs `signoff run --early` on that database, and holds it to the floorplan and
-scan targets with flow/check_floorplan.tcl, which fails on a missed target,
-an overlapping or misplaced macro and an unconnected supply pin. .ci/run
-installs what is missing and calls it. It takes about 37 minutes on 15 cores.
+`signoff run signoff/gully_sched.toml --only lock,design,bench`, the coverage
+check and the mutants, runs the four-state reset simulation under Icarus
+(checks/reset_x.py), takes the flow through detailed placement (synthesis,
+floorplan, power grid, scan swap, global placement with chain stitching,
+repair and legalization), runs `signoff run --early` on that database, and
+holds it to the floorplan and scan targets with flow/check_floorplan.tcl,
+which fails on a missed target, an overlapping or misplaced macro and an
+unconnected supply pin. .ci/run installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
-`make bench`, `make mutants`, `make early`, and `make signoff` (everything to
-GDS and the whole sign-off run, whose stages after placement are not yet
-filled in).
+`make cts`, `make grt`, `make route`, `make gds`, `make bench`,
+`make coverage`, `make mutants`, `make early`, the own checks below, and
+`make signoff`, which rebuilds everything to GDS and runs the whole sign-off,
+the idle power run and every own check. It takes hours and runs outside CI.
 build/ may be a link to a folder outside the checkout. Every result is rebuilt
 from committed files, and a stage runs again only when the content of its
-inputs changes.
+inputs changes (the thread count aside).
+
+## Own checks
+
+`signoff` is the sign-off. These scripts cover the targets that it does not
+measure. Each prints a `FIGURE` line and `PASS` or `FAIL`, fails on a missing
+or unreadable input, and was seen to fail once on a bad input.
+
+| Target | Script (make target) | Judges |
+|---|---|---|
+| stack_shapes | checks/stack_shapes.py (`stack-shapes`) | shapes on M8, M9, V7, V8 and V9 in the final GDS, must be 0 |
+| slvt_pct | checks/slvt_pct.tcl (`slvt-pct`) | SLVT cells over all standard cells of the final database, at most 35% |
+| strap_share_pct | checks/strap_share_pct.tcl (`strap-share-pct`) | tracks of M5, M6 and M7 under power straps, at most 20% a layer |
+| utilization_pct | checks/utilization_pct.tcl (`utilization-pct`) | cells with scan and macros over the core at floorplan, 52% |
+| port_skew_ps | checks/port_skew_ps.tcl (`port-skew-ps`) | clock arrival at port registers against the mean, at most 5% of the period or 30 ps |
+| idle_power_pct | checks/idle_power.py (in `make signoff`) | standard-cell power of the idle window over the workload's, at most 15%, from two runs of the sign-off power check (signoff/gully_sched_idle.toml) |
+| scan shift | checks/scan_shift.py (`scan-shift`) | a pattern through every chain of the final netlist comes out after the chain's length |
+| reset X | checks/reset_x.py (`reset-x`) | no control output is X or Z after reset, four-state under Icarus |
+
+The RTL is frozen. A change to it needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Testing
 
@@ -125,8 +147,9 @@ with sby timed out after 10 minutes).
 | sim/ | behavioural models of the three SRAM macros |
 | model/ | bit-exact reference model and its unit tests |
 | tests/cases/ | test cases written by gen_cases.py from the model |
-| tb/ | top-level testbench |
+| tb/ | top-level testbench and the four-state reset bench |
+| checks/ | own checks, scan cell models |
 | constraints/ | SDC for the modes func, shift and the flow's merged mode |
-| flow/ | platform script, ORFS configuration, Tcl hooks, floorplan check, layout picture |
+| flow/ | platform script, ORFS configuration by stage, Tcl hooks, floorplan check, layout pictures |
 | signoff/ | sign-off configuration, locked limits, feed points, list of open items |
 | runs/ | run table, run records and layout pictures |
