@@ -79,23 +79,12 @@ module playout (
     if (rst || frame_start) begin
       phase <= WAIT;
     end else if (load_now) begin
-      if (arrive_close)
-        phase <= WAIT;
-      else
-        phase <= PRODUCT;
+      phase <= phase_t'(arrive_close ? WAIT : PRODUCT);
     end else begin
       case (phase)
         PRODUCT: phase <= PERIOD;
-        PERIOD: begin
-          if (short_period)
-            phase <= WAIT;
-          else
-            phase <= COUNT;
-        end
-        COUNT: begin
-          if (remaining == 30'd5)
-            phase <= WAIT;
-        end
+        PERIOD: phase <= phase_t'(short_period ? WAIT : COUNT);
+        COUNT: phase <= phase_t'((remaining == 30'd5) ? WAIT : COUNT);
         default: ;
       endcase
     end
