@@ -64,7 +64,8 @@ signoff: gds
 	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
 	for check in own-checks scan-shift reset-x; do \
-	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	done; \
 	exit $$status
 

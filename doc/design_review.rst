@@ -57,14 +57,14 @@ runs as in the run table under runs/.
        destination one cycle late, and the scan takes even and odd rows in
        separate cycles.
      - bench ``workload`` figure frame_cycles; assertion in ``work_matrix``
-     - closed: frame_cycles is 1,784 in ``workload``, and the assertion held in every run
+     - closed: frame_cycles is 1,847 in ``workload`` (1,784 before the remainder pass took four cycles a step), and the assertion held in every run
    * - DR-5
      - Synchronous resets sat behind closed unit clock gates.
      - high
      - Each domain's internal reset forces every unit clock gate open.
      - bench ``core_reset`` (reset between frames, first schedule after it);
        gate-level runs from random and all-ones starts
-     - bench part closed (``core_reset`` passes); gate-level runs not yet run
+     - closed: ``core_reset`` passes, and sign-off run F1 passed every bench run on the synthesized and the final netlist from three random starts and from all ones (gatesim, 22 of 22)
    * - DR-6
      - A set frozen before its clear had finished was decomposed with stale
        counts.
@@ -111,13 +111,13 @@ runs as in the run table under runs/.
        VSS feed column, feed points of both rails over the schedule store.
      - sign-off ir check with these sources; floorplan check in CI holds the
        bank columns to the feed lattice
-     - floorplan part closed: the check in CI holds both bank columns within 21 nm of their feed midpoints (run D2); the ir check is not yet run
+     - open: the floorplan check holds both bank columns to their feed midpoints, but the ir check of run F1 read 6.03% on VDD (42.2 mV at bank 0) and 3.40% on VSS, since the banks' macro power (107 mW of 119 mW in all) is concentrated in the two columns; the grid over them needs more metal
    * - DR-12
      - Estimates moved (7,500 flops, core about 169 x 121 um, cell power).
      - low
      - Budgets updated, output registers gated.
      - cell count of the first synthesis; idle power script
-     - cell count taken (run S1: 93,780 cells and 11,761 flops, far above the estimate); the idle power script is not yet written
+     - cell count taken (run S1: 93,780 cells and 11,761 flops, far above the estimate); idle power is open: in run F2's power check the idle window draws 3.50 mW of standard-cell power against 12.11 mW on the workload (28.9%, limit 15%), mostly the free trunk, the SRAM clock tree and the ring domain
    * - DR-13
      - The residual stream reported the stuffing as demand. With F = 2148 and
        each diagonal pair at 100, 992 entries of 64 slots of pure filling were
@@ -135,7 +135,7 @@ runs as in the run table under runs/.
      - Two plain flops after each reset synchronizer make the assertion
        clocked, and the ring master waits five cycles.
      - bench ``ring_reset`` at several phases; sign-off crossings check
-     - bench part closed (``ring_reset`` passes); crossings check not yet run
+     - closed: ``ring_reset`` passes, and the crossings check of run F1 passed 6 of 6 with the resets listed as reset crossings in func
    * - DR-15
      - The first threshold could start below the floor (all entries 48, floor
        64), so 32 configurations of 48 slots were built.

@@ -112,7 +112,7 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      -
      - t2_trees.rst
    * - T3
-     - 5dbc482 + post_cts
+     - 7ad7b00
      - clock tree (R1)
      - +0.1
      - 0
@@ -171,7 +171,70 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      -
      - 16,524
      - g1_global_route.rst
+   * - R1
+     - e9d362b, 7ad7b00
+     - detailed route (fallback, not signed)
+     -
+     -
+     -
+     - 0
+     - 2 (router)
+     -
+     - g1_global_route.rst
+   * - R2
+     - 918538c, 0ea046f
+     - detailed route, GDS
+     - +19.6 (sign-off, func SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 2 (router), 0 judged by the deck
+     - 16,369
+     - f1_signoff.rst
+   * - F1
+     - 0ea046f
+     - whole sign-off on R2
+     - +19.6
+     - 0
+     - +10.7
+     - 0
+     - 2
+     - 16,369
+     - f1_signoff.rst
+   * - E1
+     - R2
+     - post-route ECO, stopped
+     -
+     -
+     -
+     -
+     - 3,122,290 (router, iteration 1)
+     -
+     - e1_eco_attempt.rst
+   * - F2
+     - 768cd8d
+     - whole sign-off on R2
+     - +19.6
+     - 0
+     - +10.7
+     - 0
+     - 2
+     - 16,369
+     - f2_signoff.rst
+   * - F3
+     - 768cd8d
+     - whole sign-off on R2, pending list in place
+     - +19.6
+     - 0
+     - +10.7
+     - 0
+     - 2
+     - 16,369
+     - f2_signoff.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.
+R1 went on to detailed routing (59 minutes at 7 threads, the same two router
+markers as R2) and a GDS only as a fallback; it was not signed off. The
+sign-off figures of R2 are at every corner of both modes in f1_signoff.rst.
 C1 (c1_check_faults.rst) records the floorplan check on damaged databases.

@@ -3,6 +3,6 @@ include = ["signoff/gully_sched.toml"]
 name = "gully_sched_idle"
 
 [power]
-workload = "test=idle,case=tests/cases/directed.txt"
+workload = "test=idle,case=directed.txt"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"

@@ -10,61 +10,91 @@ and status registers sit on the chip's register ring. The block is one flat
 level on ASAP7 with the metal stack cut to M1 to M7, built for 850 MHz, with
 21 SRAM macros.
 
-![Placed layout, cells coloured by unit](runs/place_layout.png)
+![Routed layout, M2 to M7](runs/route_layout.png)
 
-The picture is the placed database of run P2 (runs/p2_place.rst), drawn by
-flow/layout_image.py: the demand macros in two columns at the west edge, the
-bank columns with the lanes (cyan) between them, the flag and matching array
-(green) along the north edge, the schedule store in the north-east corner with
-the play-out (red) below it, and the ring node (olive) at the south edge. The
-filling logic is orange. Grey cells are logic whose name no longer carries its
-unit after flattening.
+The picture is the GDS of run R2 (runs/f1_signoff.rst), drawn by
+flow/gds_image.py with one colour a layer: M2 blue, M3 green, M4 orange, M5
+purple, M6 red and M7 brown. The power straps make the grid of M6 and M7
+lines. The four demand macros stand at the west edge, the two columns of
+eight work banks in the middle, and the schedule store in the north-east
+corner, whose M5 straps show in the clear area there. The dense M5 and M6
+wiring beside and between the two bank columns carries the banks' words to
+the lanes and the filling unit. The corners of the core are sparse, since
+the outline holds 52% with the scan flops and the cells gather around the
+macros. runs/place_layout.png is the placed
+database of run P2, cells coloured by unit (flow/layout_image.py).
 
 ## Targets and results
 
-The design is not signed off. Detailed placement is the last stage run: the
-clock tree, routing, GDS and the whole sign-off run have not been run, so no
-figure below is a sign-off figure.
+The design is not signed off. Run R2 took the frozen RTL through every stage
+to a routed GDS, and three whole sign-off runs in both modes followed (F1 to
+F3 in runs/). F3 ended SIGNOFF OPEN: 25 checks passed, and electrical,
+clocks, routing and ir failed on items that all stand in signoff/pending,
+with our own port_skew_ps and idle_power_pct. Setup and hold are met at every
+corner of both modes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at the slow corner, placed, with scan flops, clock gates, 5% derates and 35 ps | 0 ps at sign-off; -59 ps allowed at placement | WNS -10.1 ps, TNS -20.5 ps (ideal clocks) | P2, 53c51c6 |
-| Hold at placement, before the tree | 0 ps after repair | -9.6 ps at SRAM inputs, not yet repaired | P2, 53c51c6 |
-| Frame decomposition | at most 4,000 cycles | 1,784 cycles (bench_frame_cycles) | bench, 53c51c6 |
-| Bench runs | all pass | 11 of 11 | bench, 53c51c6 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | mutants, d6b6570 |
-| Cells | about 50,000 placed (estimate); 150,000 at synthesis at most | 90,936 at synthesis, 91,859 placed | P2, 53c51c6 |
-| Utilization at floorplan | 52% | 52.05% | P2, 53c51c6 |
-| Outline | 1.4:1 rectangle | core 201.258 x 143.640 um (1.401), die 205.578 x 147.960 um | P2, 53c51c6 |
-| SLVT share | at most 35% of cells | 8.2% | P2, 53c51c6 |
-| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.3%, 13.9%, 6.2% | P2, 53c51c6 |
-| Layers | M1 to M7, nothing on M8, M9 or their vias | platform cut to M1 to M7, routing stops at M7; no GDS yet | P2, 53c51c6 |
-| Early sign-off (constraints, exceptions, taps) | no failure | SIGNOFF PARTIAL, nothing failed | P2, 53c51c6 |
-| Static IR drop | 3% per rail | not run | |
-| Idle power | at most 15% of full load | not run | |
-| Hold at the fast corner | 0 ps with 8 ps | not run | |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +19.6 / +258.1 / +329.4 ps | F3, 768cd8d |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +953.7 / +1,025.3 / +1,065.5 ps | F3, 768cd8d |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +18.9 / +15.9 / +10.7 ps | F3, 768cd8d |
+| Port register skew, core_clk | 5% of the period (58.8 ps) | 66.1 ps at SS, 13 of 281 registers over (pending) | F3, 768cd8d |
+| Clock slew at TT | 60 ps | 41 ps | F3, 768cd8d |
+| Slew at SS | 320 ps | 25 pins over, worst 358 ps (pending) | F3, 768cd8d |
+| Router markers | 0 | 2 (M4 spacing at the stacked demand macros, pending) | F3, 768cd8d |
+| DRC (kit deck) | no class beyond a stock block's | 0 judged, 25,067 markers in stock classes | F3, 768cd8d |
+| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F3, 768cd8d |
+| Static IR drop | 3% per rail | VDD 6.03% (42.2 mV), VSS 3.40% (pending) | F3, 768cd8d |
+| Idle power | at most 15% of the workload's cell power | 28.9% (3.50 mW against 12.11 mW, pending) | F2 and the idle run, 768cd8d |
+| Power on the workload | | 118.9 mW, of which 106.8 mW macros (estimates) | F3, 768cd8d |
+| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F3, 768cd8d |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches; 28 of 30 and 20 of 20; 22 of 22 | F3, 768cd8d |
+| Equivalence, RTL, crossings, structure | pass | pass | F3, 768cd8d |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 92,069 at synthesis, 92,806 placed | F3, 768cd8d |
+| Utilization at floorplan | 52% | 52.0% with scan flops | R2, 65105bb |
+| Outline | 1.4:1 | core 207.576 x 148.230 um, die 211.896 x 152.550 um, die_area_um2 32,325 | F3, 768cd8d |
+| SLVT share | at most 35% of cells | 8.71% | R2, 768cd8d |
+| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 5.40%, 11.97%, 5.83% | R2, 768cd8d |
+| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | R2, 768cd8d |
+| Scan chains | a shift through all 8 | 8 of 8 chains shift in exactly their length (1,563 or 1,564 core flops, 418 ring flops) | R2, 768cd8d |
+| Reset X | no control output X after reset | 11 outputs known (reset_x) | 768cd8d |
 
-The cell count is the largest miss. The plan estimated 44,000 cells at
-synthesis and the specification about 50,000 placed, while the design
-synthesizes to about 91,000. The filling unit alone takes about 40% (see
-runs/s1_first_synthesis.rst), and LANES, set to 8, moves the count by only
-2%. The locked limits plan 100,000 cells, which the design meets.
+The cell count is the largest miss against the estimate. The plan estimated
+44,000 cells at synthesis and the specification about 50,000 placed, while
+the design synthesizes to about 92,000. The filling unit alone takes about
+40% (see runs/s1_first_synthesis.rst). The locked limits plan 100,000 cells,
+which the design meets. Power and IR drop rest on typical-only SRAM views and
+the specification's per-macro estimates, so they are estimates.
 
 ## Closed and open
 
 Closed: the specification, the interface document and the review table
-(DR-1 to DR-16), the bit-exact reference model with its generated test cases,
-the full-size RTL, the testbench with its eleven runs and the mutant bars,
+(DR-1 to DR-16), the bit-exact reference model with its generated test
+cases, the frozen RTL, the testbench with its eleven runs, coverage in CI,
 the seven-metal platform, constraints by mode, floorplan, power grid, scan
-insertion and stitching, the flow through detailed placement, and the
-floorplan check.
+insertion and stitching by gate domain, the clock trees with their SRAM tree,
+global and detailed routing, the GDS, and the whole sign-off run with our own
+checks.
 
-Open: clock tree synthesis, routing, GDS, the whole sign-off run in both
-modes, coverage, gate-level simulation, equivalence, the crossings check, IR
-drop, idle power, the scan shift simulation, the four-state reset simulation
-and the hand-off views. The flag and matching array sit along the north edge
-rather than between the bank columns (runs/x1_peel_region.rst has the failed
-attempt to move them). Two mutants survive (see Testing).
+Open, each in signoff/pending with its figure and cause:
+
+* Slew at the slow corner on 25 pins, from routed wires longer than the
+  global route's estimate. The repair at global route needs a slew margin.
+* Three scan ports without a buffer, because the chains are stitched after
+  the ports were buffered. flow/scan_stitch.tcl is to add them.
+* Port register skew of 66 ps against 58.8 ps, from the stream unit's
+  shallow gated branch.
+* Two router markers where the stacked demand macros abut. The floorplan is
+  to leave a gap between them.
+* Static IR drop of 6.03% on VDD at the bank columns, which carry most of
+  the macro power. The grid over the columns needs more metal.
+* Idle power of 28.9% of the workload's cell power, against 15%. The free
+  trunk with its registers, the SRAM clock tree and the ring domain keep
+  toggling while the units are gated.
+
+An ECO on the routed database for the first two did not route (runs/e1_eco_attempt.rst).
+The flag and matching array sit along the north edge rather than between the
+bank columns (runs/x1_peel_region.rst). Two mutants survive (see Testing).
 
 ## Tools
 
