@@ -9,13 +9,14 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: help model-test cases-check bench coverage reset-x mutants early check-place ci signoff
 
 help:
-	@echo "make ci          model tests, case check, bench, coverage, reset simulation and mutants, flow through detailed placement, early sign-off, floorplan check"
+	@echo "make ci          model tests, case check, reset simulation and the function checks beside the flow to global placement, then early sign-off and floorplan check"
 	@echo "make bench       signoff --only lock,design,bench"
 	@echo "make reset-x     four-state reset simulation under Icarus"
 	@echo "make place       flow through detailed placement (NUM_CORES via FLOW_THREADS, default 8)"
@@ -41,16 +42,45 @@ reset-x:
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-# Constraints and taps on a placed database
-early: place
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+# CI
+# The function checks run beside the flow, which stops at global placement.
+# The CI machine's core count is not known, so we size for 15 cores: the
+# flow's threads, one sign-off run's jobs and one single-threaded step.
+.PHONY: ci-checks ci-flow function ci-model-test ci-cases-check ci-reset-x
 
-# Keep-outs and legal rows only hold after detailed placement, so CI checks
-# that database.
-check-place: place
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB)
+CI_CORES ?= 15
+CI_JOBS = 3
+CI_SIGNOFF_JOBS = $(shell jobs=$$(($(CI_CORES) - $(FLOW_THREADS) - 1)); echo $$((jobs > 0 ? jobs : 1)))
+CI_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-ci: model-test cases-check bench coverage reset-x mutants early check-place
+timed = start=$$(date +%s); $(1); status=$$?; \
+  echo "ci: $@ took $$(($$(date +%s) - start)) s, exit $$status"; exit $$status
+
+ci:
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: early check-place function ci-model-test ci-cases-check ci-reset-x
+
+ci-model-test ci-cases-check ci-reset-x: ci-%:
+	$(call timed,$(MAKE) --no-print-directory $*)
+
+function:
+	$(call timed,$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function)
+
+# ORFS is handed several goals at once in each stage, and under a parallel
+# make they would run side by side, so the flow gets a serial make.
+ci-flow:
+	$(call timed,$(MAKE) --no-print-directory -j1 gplace)
+
+# Constraints and taps on the globally placed database
+early: ci-flow
+	$(call timed,$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $(CI_ODB) --out $(SIGNOFF_OUT)/early)
+
+# Cells reach their rows and leave the macro keep-outs only in detailed
+# placement, so the keep-outs are judged in make signoff.
+check-place: ci-flow
+	$(call timed,$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(CI_ODB) PLACEMENT_STAGE=global)
 
 # Everything, outside CI
 # The whole sign-off run, the idle power check on the same netlist and
@@ -63,7 +93,7 @@ signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
-	for check in own-checks scan-shift reset-x; do \
+	for check in own-checks scan-shift reset-x check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	done; \

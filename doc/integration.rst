@@ -3,21 +3,218 @@ gully_sched integration
 =========================
 
 The chip holds four copies of gully_sched, one per optical circuit plane.
-Each copy is the same hardened block, and the copies differ only in the strap
-on ``ring_node_id``. This note lists what the chip must provide around a copy.
+Each copy is the same hardened block on the seven-metal stack (M1 to M7), and
+the copies differ only in the strap on ``ring_node_id``. This note says what
+the chip must provide around a copy and how far the views can be trusted.
 The ports and their cycle behaviour are in the gully_sched interface document,
 and the function in the gully_sched specification.
 
-Clocks and resets
-=================
+The figures below come from the routed database of run R2 and from sign-off
+run F3 on it, and each names its run. The final run will replace the database,
+and the views and these figures will be built again from it.
 
-``core_clk`` runs at 850 MHz and ``ring_clk`` at 100 MHz, with no phase
-relation between them. In scan shift both run at 100 MHz. The two resets are
-active low and may be asserted at any time. Each is released through the
-block's own synchronizer, so the chip needs no synchronizer of its own. The
-ring master must wait five ``ring_clk`` cycles after it releases
-``ring_rst_n`` before it sends the next word. While the tester shifts, it must
-hold both resets released, since the block's timing in shift mode assumes so.
+Views
+=====
+
+``make views`` builds every view from the final database of the flow, with
+one OpenROAD session a corner for the timing models. The abstract and the
+two timing models are committed under views/, and the rest stays in
+build/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - build/views/gully_sched.gds
+     - the final GDS, with no layer above M7
+   * - LEF abstract
+     - views/gully_sched.lef
+     - size, signal pins on their edges, VDD and VSS pins on the M7 straps,
+       obstructions over the whole block on M1 to M7
+   * - Liberty, slow
+     - views/gully_sched_ss.lib
+     - timing model of the routed block at SS, func mode
+   * - Liberty, fast
+     - views/gully_sched_ff.lib
+     - the same at FF
+   * - Netlist
+     - build/views/gully_sched.v
+     - the final Verilog netlist, without fill and tap cells
+   * - Parasitics
+     - build/views/gully_sched_ss.spef, gully_sched_ff.spef
+     - extracted from the final database. ASAP7 has one set of extraction
+       rules, so both files are the same
+   * - Constraints
+     - build/views/gully_sched_func.sdc, gully_sched_shift.sdc
+     - the block's constraints in each mode, resolved on the routed block at
+       SS, where the port budgets take their reference register
+
+``make views-check`` reads the views back and compares them with the
+interface, the feed points and flat timing (see Timing with the views). On
+R2 it passes.
+
+Pins
+====
+
+Every signal pin is 24 nm wide and 84 nm deep, on a pitch of 0.096 um (two
+routing tracks), and buses run in bit order from bit 0 at the lower
+coordinate. Positions are in um from the lower left corner of the block
+(R2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position along the edge
+   * - West
+     - M4
+     - ``rpt_valid``, ``rpt_src``, ``rpt_dst``, ``rpt_count``, ``rpt_ready``
+     - y = 72.924 to 75.516
+   * - West
+     - M4
+     - ``frm_sync``
+     - y = 88.284
+   * - East
+     - M4
+     - ``res_valid``, ``res_first``, ``res_last``, ``res_src``, ``res_dst``,
+       ``res_count``, ``res_ready``
+     - y = 47.676 to 50.940
+   * - East
+     - M4
+     - ``cfg_load``, ``cfg_guard``, ``cfg_conn``, ``cfg_perm``
+     - y = 74.172 to 92.700
+   * - South
+     - M5
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_node_id``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data``
+     - x = 97.788 to 107.868 (``ring_clk`` at 103.068)
+   * - North
+     - M5
+     - ``core_rst_n``, ``core_clk``, ``test_mode``, ``scan_en``
+     - x = 105.660 to 105.948 (``core_clk`` at 105.756)
+   * - North
+     - M5
+     - ``scan_in[k]`` and ``scan_out[k]``, side by side
+     - x = 14.556, 41.052, 67.548, 94.044, 117.852, 144.348, 170.844 and
+       197.340 for k = 0 to 7
+
+The block is 211.896 x 152.550 um. The abstract obstructs M1 to M7 over the
+whole block, since the block routes signals on M7 too, so the chip can route
+over it only on M8 and M9.
+
+Clocks
+======
+
+``core_clk`` runs at 850 MHz (1,176 ps) and ``ring_clk`` at 100 MHz, with no
+phase relation between them. In scan shift both run at 100 MHz. Each has its
+own tree inside the block, from its pin, and the chip must bring each clock
+to its pin with a sharp edge. The mean insertion delay at the port registers,
+from the pin to the registers' clock pins, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 412 ps
+     - 299 ps
+     - 236 ps
+   * - ``ring_clk``
+     - 140 ps
+     - 101 ps
+     - 78 ps
+
+These are sign-off run F3's figures, with the 5% derates. The timing models
+give the spread of the whole tree without derates as clock tree path arcs
+(R2): the rising edge of ``core_clk`` reaches its sinks between 240 and
+396 ps at SS and between 154 and 259 ps at FF, and that of ``ring_clk``
+between 95 and 109 ps at SS.
+
+Port timing
+===========
+
+The outside delays that the block's constraints assume are counted from the
+mean clock arrival at the port registers, so the chip must meet them against
+the insertion delays above, not against the clock pin. Every port is
+registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside delay
+   * - ``rpt_*`` (both directions)
+     - west
+     - ``core_clk``
+     - 530 ps
+   * - ``frm_sync``
+     - west
+     - ``core_clk``
+     - 650 ps
+   * - ``cfg_*``
+     - east
+     - ``core_clk``
+     - 470 ps
+   * - ``res_*`` (both directions)
+     - east
+     - ``core_clk``
+     - 590 ps
+   * - ``ring_*``, ``ring_node_id``
+     - south
+     - ``ring_clk``
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - north
+     - ``core_clk`` (chain 7 ``ring_clk``)
+     - 4 ns in shift, 500 ps otherwise
+
+Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and every output
+to drive 5 fF. The hold side of every budget is 0 ps.
+
+Resets
+======
+
+Both resets are active low and may be asserted at any time, and each is
+released through the block's own synchronizer, so the chip needs none. The
+internal reset of a domain is asserted from the third rising edge of its clock
+after the pin falls and released from the fourth rising edge after the
+pin rises (one edge later if the rise comes too close to an edge). The pins
+are bounded to 1,176 ps across the block and have no hold check. The two
+resets are independent, and each can be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - First access after it
+   * - ``core_rst_n``
+     - every core unit: no configuration set, ``cfg_conn`` zero with
+       ``cfg_guard`` high, ``res_valid`` low, the demand macros (a 256-cycle
+       clear)
+     - ``rpt_ready`` rises 257 cycles after the internal reset ends, and the
+       first report offered then is taken. The ring sends the set again by
+       itself, and frame syncs before it arrives are counted as skipped.
+   * - ``ring_rst_n``
+     - the ring registers and SET_VALID, so no more sets are sent and the
+       core keeps running on the set it has
+     - a word offered on the fifth rising edge of ``ring_clk`` after the pin
+       rises is taken and answered. The ring master waits five ring cycles.
+
+A core reset cuts a residual stream without ``res_last`` (``res_valid`` is
+low from the third ``core_clk`` edge after the pin falls), and the ring keeps
+forwarding and answering. A ring reset drops the word in the node and holds
+``ring_out_valid`` low from the third ``ring_clk`` edge.
 
 Frame timer
 ===========
@@ -30,62 +227,149 @@ sync stops the play-out wherever it is.
 Register ring
 =============
 
+Each copy is one node of the chip's register ring. ``ring_in_valid`` and
+``ring_in_data`` come from the previous node and ``ring_out_valid`` and
+``ring_out_data`` go to the next, all on ``ring_clk``. A word is registered
+at the input and at the output, so it leaves two ring cycles after it came
+in, and a word may come in every cycle. A read or write whose node field
+(bits 45:40) equals ``ring_node_id`` is answered in place, and every other
+word passes unchanged.
+
+``ring_node_id`` is strapped on the chip, to a value of its own for each
+copy, and must not change while the ring runs. It is constrained like a ring input with 4 ns, so tie cells next
+to the south pins serve. Register NODE_ID (0x18) reads the strap back, which
+is the quickest way to check the hook-up.
+
 Software programs a copy by writing FRAME_SLOTS, MAX_CONFIGS, MIN_MATCH,
 FLOOR_LOG2, GUARD_SLOTS and SLOT_CYCLES, then writing CTRL with COMMIT and
 SET_VALID set (3). The copy takes the set from the next frame sync on, as long
 as the COMMIT response left the ring at least 16 ring cycles before that frame
-sync. A ring reset clears SET_VALID but leaves the core running on its set.
-After a core reset the ring sends the set again by itself.
+sync.
 
-Port timing
-===========
+Residual stream
+===============
 
-The outside delays that the block's constraints assume, counted from the mean
-clock arrival at the port registers, are:
+The receiver (the electrical packet scheduler) must keep to these rules:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Outside delay
-   * - ``rpt_*`` (both directions)
-     - west
-     - 530 ps
-   * - ``frm_sync``
-     - west
-     - 650 ps
-   * - ``cfg_*``
-     - east
-     - 470 ps
-   * - ``res_*`` (both directions)
-     - east
-     - 590 ps
-   * - ``ring_*``, ``ring_node_id``
-     - south
-     - 4 ns
-   * - ``scan_in``, ``scan_out``
-     - north
-     - 4 ns in shift, 500 ps otherwise
-
-Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and every output
-to drive 5 fF.
+* A beat is taken on a rising edge of ``core_clk`` where ``res_valid`` and
+  ``res_ready`` are both high. While ``res_valid`` is high and ``res_ready``
+  low, every other ``res_`` output holds.
+* A stream starts with a beat that carries ``res_first`` and ends with the
+  beat for pair (31, 31), which carries ``res_last``. Between them come the
+  pairs with nonzero leftover in row-major order, each once. A frame that left
+  nothing sends one beat (31, 31, 0) with both flags.
+* ``res_ready`` may stay low for any time, but a stream that has not ended
+  when the next decomposition reaches its slack step (cycle 262 or later) is
+  cut. The beat on the port stays until it is taken, then a closing beat
+  (31, 31, 0) with ``res_last`` follows.
+* A core reset ends a stream without ``res_last``. The receiver must drop a
+  stream whose ``res_last`` never came when the next ``res_first`` arrives.
 
 Power
 =====
 
-The block uses M1 to M7 only. The chip feeds VDD and VSS at points on the
-block's M7 straps, on a 20 um square lattice with VSS half a pitch off in both
-directions, as listed in the block's sign-off configuration. The static drop
-allowed inside the block is 3% of the supply per rail, and it adds to the
-drop of the chip's own grid.
+The block has VDD and VSS pins on its M7 straps, 0.544 um wide from
+y = 2.151 to 150.399. VDD straps stand at x = 7.16 + 20 i (11 straps) and VSS
+straps 10 um east of them (10 straps). The chip's grid must feed each rail at
+the points of a 20 um square lattice on those straps, VDD at
+(7.16 + 20 i, 7.16 + 20 j) and VSS at (17.16 + 20 i, 17.16 + 20 j) um, 88 VDD
+and 70 VSS points in all, with vias from M8 onto M7. The points are the ones
+that sign-off feeds, and the view check finds every one of them on a pin
+shape of its rail (R2).
+
+The specification allows the block 3% of the supply (21 mV of 0.7 V) of
+static drop per rail, counted from these feed points, and the chip's own grid
+drop comes on top of it. The block does not meet it yet: sign-off run F3
+reads 6.03% (42.2 mV) on VDD at bank 0 and 3.40% (23.8 mV) on VSS, on the
+workload's 118.9 mW. Until the grid over the bank columns is reinforced, the
+chip must budget about twice the block's share for VDD.
 
 Scan
 ====
 
-Eight chains, 0 to 6 on ``core_clk`` and 7 on ``ring_clk``, from
-``scan_in[k]`` to ``scan_out[k]``. ASAP7's scan flop has only an inverted
-output, so each flop inverts the bit it passes on, and a pattern comes out
-inverted when the chain has an odd number of flops.
-The chain lengths and order are written by the flow to scan_chains.txt beside
-the placed database.
+There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
+hold the ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain
+crosses clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (R2)
+   * - 0, 1, 2, 4, 5
+     - ``core_clk``
+     - 1,563
+   * - 3, 6
+     - ``core_clk``
+     - 1,564
+   * - 7
+     - ``ring_clk``
+     - 418
+
+The flow writes the order of each chain to scan_chains.txt beside its
+results, and the chains are rebuilt by every run. ASAP7's scan flop has only
+an inverted output, so each flop inverts the bit it passes on, and a pattern
+comes out inverted after a chain with an odd number of flops.
+
+A shift works as follows:
+
+#. Hold ``core_rst_n`` and ``ring_rst_n`` high (released). In ``test_mode``
+   the internal resets follow the pins, and the shift-mode timing assumes
+   they stay released.
+#. Set ``test_mode`` and ``scan_en`` to 1. Every clock gate is then open.
+#. Run both clocks at 100 MHz at most. The shift constraints give the
+   tester 4 ns of each cycle on every scan port.
+#. Clock each chain for its length. The output of chain k follows the last
+   flop on ``scan_out[k]``.
+
+In functional operation the chip must tie ``test_mode`` and ``scan_en`` to 0.
+``scan_out`` has no defined value outside scan test, and ``scan_in`` may be
+tied.
+
+Timing with the views
+=====================
+
+The timing models come from write_timing_model, which leaves out the
+block's derates, its clock uncertainty and the port loads. Against flat
+timing under those same conditions, their setup and hold agree within
+0.002 ps at every input, and their clock-to-output tables at 5 fF lie within
+-13.2 to +14.1 ps at SS and -7.0 to +6.4 ps at FF (R2, view check). The
+spread at the outputs is the tool's, which rebuilds the output buffer's delay
+from its table at a lumped load.
+
+The models are therefore nominal. With the block's 5% derates and the
+uncertainty, flat timing reads setup at an input up to 75.8 ps tighter at SS
+and 55.9 ps at FF, and hold up to 44.7 ps at SS and 28.8 ps at FF (R2, view
+check). Of that, 35 ps and 8 ps are the uncertainty, which the chip applies
+itself. The rest (up to about 41 ps of setup and 37 ps of hold at SS) is the
+block's own variation, which the models cannot carry. The chip can plan with
+the views, but must sign off in flat timing with the netlist and parasitics
+of each copy, where hold inside the block reads a few ps worse than alone.
+The block keeps 15 ps of hold margin in its flow for that reason.
+
+Some views rest on estimates:
+
+* The SRAMs have a typical view only. The block's constraints derate them by
+  10% early and late, and the flat netlist carries that, but the models do
+  not.
+* The macros' power is the specification's fixed estimate per macro (2 mW for
+  each 64 x 21, 4 mW for each 256 x 32 and 8 mW for the 64 x 256 store), which
+  is 106.8 of the 118.9 mW on the workload (F3). The IR drop above rests on it.
+* The models are for func mode only. Shift is timed at the block, and its
+  constraints are in the shift SDC.
+
+Open
+====
+
+These items are open on R2 and stand in the block's pending list:
+
+* static IR drop of 6.03% on VDD and 3.40% on VSS, against 3% (F3)
+* port register skew on ``core_clk`` of 66.1 ps against 58.8 ps at SS (F3)
+* slew at SS on 25 pins, worst 358 ps against 320 ps (F3)
+* ``scan_in[6]``, ``scan_out[0]`` and ``scan_out[2]`` without a port buffer
+* two router markers on M4 where the stacked demand macros abut (F3)
+* idle power of 28.9% of the workload's cell power, against 15% (F2)
+
+The views of R2 are not the final ones. They are built again from the final
+run, and the figures here follow.
