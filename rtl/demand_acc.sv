@@ -6,6 +6,7 @@
 module demand_acc (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        rpt_valid,
   input  logic [4:0]  rpt_src,
@@ -215,12 +216,13 @@ module demand_acc (
     end
 
     sram_256x32 u_sram (
-      .clk  (clk),
-      .ce   (macro_ce[k]),
-      .we   (macro_we[k]),
-      .addr (macro_addr[k]),
-      .wdata(macro_wdata[k]),
-      .rdata(macro_rdata[k])
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (macro_ce[k]),
+      .we     (macro_we[k]),
+      .addr   (macro_addr[k]),
+      .wdata  (macro_wdata[k]),
+      .rdata  (macro_rdata[k])
     );
   end
 

@@ -200,6 +200,7 @@ module gully_sched #(
   demand_acc u_demand_acc (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .rpt_valid      (rpt_valid),
     .rpt_src        (rpt_src),
     .rpt_dst        (rpt_dst),
@@ -246,6 +247,7 @@ module gully_sched #(
   work_matrix u_work_matrix (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .wm_ce     (wm_ce),
     .wm_we     (wm_we),
     .wm_addr   (wm_addr),
@@ -375,6 +377,7 @@ module gully_sched #(
   sched_store u_sched_store (
     .clk     (core_clk),
     .rst     (core_rst),
+    .scan_en (scan_en),
     .wr_valid(st_wr_valid),
     .wr_addr (st_wr_addr),
     .wr_data (st_wr_data),

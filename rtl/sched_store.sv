@@ -4,6 +4,7 @@
 module sched_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [5:0]   wr_addr,
   input  logic [212:0] wr_data,
@@ -52,12 +53,13 @@ module sched_store (
 
   // Macro
   sram_64x256 u_sram (
-    .clk  (clk),
-    .ce   (rd_req || write_now),
-    .we   (write_now),
-    .addr (rd_req ? rd_addr : write_addr),
-    .wdata({43'd0, write_data}),
-    .rdata(macro_rdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (rd_req || write_now),
+    .we     (write_now),
+    .addr   (rd_req ? rd_addr : write_addr),
+    .wdata  ({43'd0, write_data}),
+    .rdata  (macro_rdata)
   );
 
   assign rd_data = macro_rdata[212:0];

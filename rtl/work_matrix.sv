@@ -2,6 +2,7 @@
 module work_matrix (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic [15:0]       wm_ce,
   input  logic [15:0]       wm_we,
@@ -51,12 +52,13 @@ module work_matrix (
     end
 
     sram_64x21 u_sram (
-      .clk  (clk),
-      .ce   (ce),
-      .we   (we),
-      .addr (addr),
-      .wdata(wdata),
-      .rdata(bank_rdata[b])
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (ce),
+      .we     (we),
+      .addr   (addr),
+      .wdata  (wdata),
+      .rdata  (bank_rdata[b])
     );
   end
 endmodule
