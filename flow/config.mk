@@ -47,9 +47,21 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_HIERARCHICAL = 0
 
+# Clock gates on the free clocks (flow/synth.tcl). A smaller group would add
+# a gate and a branch of its own for a few clock pins.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_MIN_REGISTERS = 8
+# The report input registers load on rpt_valid, which arrives from the west
+# pins. Their gate would stand at the north clock pin, too far for the
+# input budget, so they keep their enables as logic.
+export CLOCK_GATE_EXCLUDE = u_demand_acc.*
+
 # Floorplan
+# The outline was derived from these at RTL freeze and is fixed since
+# (flow/floorplan.tcl). flow/check_floorplan.tcl holds the floorplan to them.
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_CORE_SIZE = 207.576 148.230
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/io_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

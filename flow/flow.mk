@@ -41,7 +41,8 @@ platform:
 # netlist in a second step, so an SDC edit does not cost a synthesis.
 synth: platform
 	$(FLOW_STAGE) yosys $(FLOW_STAMPS) $(FLOW_RESULTS)/1_2_yosys.v \
-	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(DESIGN_JSON) $(RTL_FILES) flow/config.mk -- \
+	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(DESIGN_JSON) $(RTL_FILES) flow/config.mk \
+	  flow/synth.tcl flow/sdffe_map.v -- \
 	  $(ORFS) do-yosys-canonicalize do-yosys
 	$(FLOW_STAGE) synth $(FLOW_STAMPS) $(FLOW_RESULTS)/1_synth.odb \
 	  $(FLOW_STAMPS)/yosys $(FLOW_SETTINGS) -- \
@@ -74,7 +75,7 @@ cts: place
 # judged there before the long detailed route.
 grt: cts
 	$(FLOW_STAGE) grt $(FLOW_STAMPS) $(FLOW_RESULTS)/5_1_grt.odb \
-	  $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) flow/route.mk -- \
+	  $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) flow/route.mk flow/pre_grt.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 route: grt
@@ -88,12 +89,23 @@ gds: route
 	  $(ORFS) do-finish do-gds
 
 # Checks and generated files
-.PHONY: check-floorplan power-sources
+.PHONY: check-floorplan power-sources picture
 
 # PLACED_ODB picks the stage to check; CI checks the globally placed one.
 check-floorplan:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) PLACED_ODB=$(PLACED_ODB) \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The README's floorplan picture, from a placed or final database that is
+# already built
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE_WORK ?= build/picture
+
+picture:
+	mkdir -p $(PICTURE_WORK)
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=$(PICTURE_WORK)/boxes.txt \
+	  openroad -no_init -no_splash -threads 1 -exit flow/layout_image.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(PICTURE_WORK)/boxes.txt runs/floorplan.png $(PICTURE_ODB)
 
 # The feed points are committed, so they are written again by hand after
 # a floorplan change.

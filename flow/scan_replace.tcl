@@ -42,6 +42,26 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates from synthesis
+# flow/synth.tcl ties their SE low. In shift every gate must pass the
+# clock, as the RTL gates do.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net eq $scan_enable_net} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable_net
+  if {$test_net ne "NULL" && [llength [$test_net getITerms]] == 1} {
+    set tie [[lindex [$test_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $test_net
+  }
+  incr gates
+}
+puts "scan_replace: $gates clock gates from synthesis put on scan_en"
+
 puts "scan_replace: $swapped flops swapped to scan flops"
 if {$swapped == 0} {
   error "scan_replace: no flop to swap"
