@@ -3,6 +3,7 @@
 set results $::env(FLOW_RESULTS)
 set passed 0
 set failed 0
+set skipped 0
 
 proc item {name ok detail} {
   upvar #0 passed passed failed failed
@@ -16,8 +17,8 @@ proc item {name ok detail} {
 }
 
 proc finish {} {
-  upvar #0 passed passed failed failed
-  puts "$passed passed, $failed failed"
+  upvar #0 passed passed failed failed skipped skipped
+  puts "$passed passed, $failed failed, $skipped skipped"
   exit [expr {$failed > 0 ? 1 : 0}]
 }
 
@@ -54,6 +55,11 @@ item "routing layers" [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M7"}] \
 
 # Placed database and the floorplan's netlist, with its scan flops
 set placed [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$results/3_place.odb"}]
+set stage [expr {[info exists ::env(PLACEMENT_STAGE)] ? $::env(PLACEMENT_STAGE) : "detailed"}]
+if {$stage ni {global detailed}} {
+  item "placement stage" 0 "PLACEMENT_STAGE is '$stage', not global or detailed"
+  finish
+}
 need_file $placed
 need_file $results/2_floorplan.odb
 need_file $results/scan_chains.txt
@@ -183,6 +189,24 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
 }
 item "macros overlap no other macro" [expr {[llength $overlapping] == 0}] \
   [expr {[llength $overlapping] ? [join $overlapping ", "] : "none of [llength $macros]"}]
+
+# Stacked macros
+# Macros that share a column keep the M4 spacing plus a track between them.
+set stack_gap 72
+set close {}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set box_a [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set box_b [[lindex $macros $second] getBBox]
+    if {[$box_a xMin] >= [$box_b xMax] || [$box_b xMin] >= [$box_a xMax]} continue
+    set gap [expr {max([$box_b yMin] - [$box_a yMax], [$box_a yMin] - [$box_b yMax])}]
+    if {$gap < $stack_gap} {
+      lappend close "[[lindex $macros $first] getName] and [[lindex $macros $second] getName] ([expr {$gap / 1000.0}] um)"
+    }
+  }
+}
+item "stacked macros at least [expr {$stack_gap / 1000.0}] um apart" [expr {[llength $close] == 0}] \
+  [expr {[llength $close] ? [join $close ", "] : "all [llength $macros]"}]
 
 # Supply pins
 # Every supply pin of every instance, macros and taps included, must sit on
@@ -341,6 +365,7 @@ foreach inst [$block getInsts] {
       incr slvt
     }
   }
+  if {$stage eq "global"} continue
   set box [$inst getBBox]
   set x1 [um [$box xMin]]
   set y1 [um [$box yMin]]
@@ -353,8 +378,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-item "macro keep-outs ($halo_x x $halo_y um)" [expr {[llength $intruders] == 0}] \
-  [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell inside"}]
+# Global placement spreads cells over the halos, which only legalization
+# clears, so a globally placed database leaves the keep-outs unjudged.
+if {$stage eq "global"} {
+  incr skipped
+  puts "SKIP macro keep-outs ($halo_x x $halo_y um): not judged before detailed placement"
+} else {
+  item "macro keep-outs ($halo_x x $halo_y um)" [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell inside"}]
+}
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 item "SLVT share" [expr {$share <= 35.0}] [format "%.1f%% of %d cells" $share $cells]
 
@@ -591,5 +623,36 @@ foreach inst [$block getInsts] {
 }
 item "no plain flop outside the reset synchronizers" [expr {[llength $plain] == 0}] \
   [expr {[llength $plain] ? "[llength $plain], first [lindex $plain 0]" : "none"}]
+
+# Every clock gate, from the RTL or from synthesis, passes the clock while
+# scan_en is high, or the chains behind it would not shift.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set gates 0
+set closed {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  set reached 0
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {$net eq $scan_enable_net} {
+      set reached 1
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {!$reached} {
+    lappend closed [$inst getName]
+  }
+}
+item "every clock gate's SE on scan_en" [expr {$gates > 0 && [llength $closed] == 0}] \
+  [expr {[llength $closed] ? "[llength $closed] of $gates not, first [lindex $closed 0]" : "all $gates"}]
 
 finish

@@ -1,4 +1,4 @@
-# Core outline from the synthesized netlist with its scan flops
+# Core outline, fixed at RTL freeze
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,19 +24,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rectangle at the target utilization and aspect, snapped to sites and rows
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-
-set core_area [expr {$netlist_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area * $::env(FLOORPLAN_ASPECT))}]
-set core_height [expr {$core_width / $::env(FLOORPLAN_ASPECT)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# The outline was derived at RTL freeze from the frozen netlist with its
+# scan flops, at 52% utilization and 1.4:1, snapped to sites and rows. It
+# stays fixed since, so later netlists are reported against it.
+lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
 
 # The margin is a whole number of sites and rows, and 2.16 um keeps the core
 # corner on the M4 and M5 track grids as well.

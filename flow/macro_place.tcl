@@ -72,10 +72,16 @@ set demand_width [expr {[$demand_master getWidth] / double($dbu)}]
 set demand_height [expr {[$demand_master getHeight] / double($dbu)}]
 set west_band 6.5
 set demand_channel 10.0
-set demand_bottom [expr {$core_y1 + ($core_height - 2 * $demand_height) / 2}]
+
+# Stacked macros stand two M4 tracks apart. Abutted, the lower pin of the
+# upper macro sat closer to the lower macro's edge shapes than the M4
+# spacing allows.
+set stack_gap [expr {2 * $track_pitch}]
+set demand_pitch [expr {ceil($demand_height / $track_pitch) * $track_pitch + $stack_gap}]
+set demand_bottom [expr {$core_y1 + ($core_height - $demand_pitch - $demand_height) / 2}]
 foreach {index column row} {0 0 1  1 0 0  2 1 1  3 1 0} {
   set x [expr {$core_x1 + $west_band + $column * ($demand_width + $demand_channel)}]
-  set y [expr {$demand_bottom + $row * $demand_height}]
+  set y [expr {$demand_bottom + $row * $demand_pitch}]
   place_on_grid [lindex $demand $index] $x $y MY
 }
 
@@ -91,8 +97,8 @@ set feed_step [expr {$::env(FEED_PITCH) / 2.0}]
 set first_midpoint [expr {$core_x1 + $::env(FEED_OFFSET) + $feed_step / 2}]
 
 # Banks are stacked on a whole number of M4 tracks, so that every bank's
-# pins stay on track.
-set bank_pitch [expr {ceil($bank_height / $track_pitch) * $track_pitch}]
+# pins stay on track, with the same gap as the demand macros.
+set bank_pitch [expr {ceil($bank_height / $track_pitch) * $track_pitch + $stack_gap}]
 set column_height [expr {7 * $bank_pitch + $bank_height}]
 set bank_bottom [expr {$core_y1 + ($core_height - $column_height) / 2}]
 
