@@ -8,3 +8,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Port registers more than this early against the mean of all registers
+# get a buffer on their clock pin (post_cts.tcl). The limit is 58.8 ps at
+# the slow corner, and routing added about 9 ps to the tree's figure.
+export PORT_SKEW_TARGET = 20

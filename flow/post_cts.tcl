@@ -12,11 +12,13 @@ proc clock_driver {net} {
 }
 
 # SRAM clock tree
-# The 21 macros get a small tree of their own from the register trunk's
-# root net, three levels of BUFx12: a root beside the trunk's first buffer,
-# one buffer for each column of macros, and one for every two macros of a
-# column beside their clock pins. The macros are then clocked close to the
-# registers and load none of the register tree's nets.
+# The 21 SRAM clock gates get a small tree of their own from the register
+# trunk's root net, two levels of BUFx12: a root beside the trunk's first
+# buffer and one buffer for each column of macros. Each gate then drives
+# its macro's clock pin (25 fF) through a BUFx12 of its own, since the
+# ICGx1 alone took 189 ps at the slow corner to do it. The macros are so
+# clocked close to the registers, and they load none of the register
+# tree's nets.
 set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set trunk [$block findNet core_clk_regs]
 if {$trunk eq "NULL"} {
@@ -38,14 +40,14 @@ proc clock_buffer {name input x y} {
 lassign [[[clock_driver $trunk] getInst] getLocation] trunk_x trunk_y
 set root_net [clock_buffer clkbuf_sram_root $trunk $trunk_x [expr {$trunk_y - 1080}]]
 
-# Columns: macros whose clock pins share an x within 10 um
+# Columns: gates whose clock pins share an x within 10 um
 set pins {}
 foreach entry $::sram_clocks {
   lassign $entry name root_name
   if {$root_name ne "core_clk"} {
     error "post_cts: $name was clocked from $root_name, not core_clk"
   }
-  set iterm [[$block findInst $name] findITerm clk]
+  set iterm [[$block findInst $name] findITerm CLK]
   lassign [$iterm getAvgXY] ok x y
   lappend pins [list $iterm $x $y]
 }
@@ -60,23 +62,38 @@ foreach pin [lsort -integer -index 1 $pins] {
 
 set column_index 0
 foreach column $columns {
-  set column [lsort -integer -index 2 $column]
   set xs [lmap pin $column {lindex $pin 1}]
   set ys [lmap pin $column {lindex $pin 2}]
   set x [expr {[lindex [lsort -integer $xs] 0] - 2000}]
   set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
   set column_net [clock_buffer clkbuf_sram_column_$column_index $root_net $x $y]
-  for {set first 0} {$first < [llength $column]} {incr first 2} {
-    set group [lrange $column $first [expr {$first + 1}]]
-    set group_y [expr {([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]]) / [llength $group]}]
-    set group_net [clock_buffer clkbuf_sram_${column_index}_[expr {$first / 2}] $column_net $x $group_y]
-    foreach pin $group {
-      [lindex $pin 0] connect $group_net
-    }
+  foreach pin $column {
+    [lindex $pin 0] connect $column_net
   }
-  puts "post_cts: SRAM column $column_index, [llength $column] macros near x [expr {$x / 1000.0}] um"
+  puts "post_cts: SRAM column $column_index, [llength $column] gates near x [expr {$x / 1000.0}] um"
   incr column_index
 }
+
+# Leaf buffers between each gate and its macro
+set leaf_index 0
+foreach entry $::sram_clocks {
+  set gate [$block findInst [lindex $entry 0]]
+  set gated [[$gate findITerm GCLK] getNet]
+  set macro_pins [lmap iterm [$gated getITerms] {
+    expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+  }]
+  if {[llength $macro_pins] != 1} {
+    error "post_cts: [$gate getName] drives [llength $macro_pins] macro clock pins"
+  }
+  lassign [[lindex $macro_pins 0] getAvgXY] ok pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  set leaf_net [clock_buffer clkbuf_sram_leaf_$leaf_index $gated \
+    [expr {($gate_x + $pin_x) / 2}] $gate_y]
+  [lindex $macro_pins 0] disconnect
+  [lindex $macro_pins 0] connect $leaf_net
+  incr leaf_index
+}
+puts "post_cts: $leaf_index SRAM gates drive their macros through a BUFx12"
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -179,6 +196,54 @@ puts [format "post_cts: %d of %d delay buffers taken out of the free trunk, abou
 
 estimate_parasitics -placement
 source $::env(BLOCK_SDC)
+
+# Port register balance
+# The port budgets count from the mean arrival of all registers, and the
+# gated branches that hold port registers come out of the tree a few tens
+# of ps apart. A port register more than PORT_SKEW_TARGET early gets a
+# buffer of its own on its clock pin, one leaf net at a time, since the
+# tree builder ignores latencies set on pins. Three rounds at most, as a
+# buffer is worth 15 to 30 ps here.
+set skew_target $::env(PORT_SKEW_TARGET)
+set balance_master BUFx4_ASAP7_75t_L
+for {set round 1} {$round <= 3} {incr round} {
+  set register_pins {}
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins -edge_triggered] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend register_pins $pin
+    }
+  }
+  set mean [late_arrival $register_pins]
+  set early {}
+  set latest 0.0
+  foreach pin $register_pins {
+    if {![dict exists $port_instances [get_full_name [$pin instance]]]} continue
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set latest [expr {max($latest, $offset)}]
+    if {$offset < -$skew_target} {
+      dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+    }
+  }
+  puts [format "post_cts: balance round %d, %d leaf nets with early port registers, latest %+.1f ps" \
+    $round [dict size $early] $latest]
+  if {[dict size $early] == 0} break
+  set index 0
+  dict for {net_name pins} $early {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $balance_master -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name clkbuf_port_${round}_$index -net_name clk_port_${round}_$index
+    incr index
+  }
+  estimate_parasitics -placement
+}
 
 report_clock_skew
 repair_timing_helper
