@@ -3,3 +3,9 @@
 # Global route
 # The platform's 25% layer adjustment left no overflow on this floorplan
 # (0 on every layer at 49% of M2 in the trial tree), so it stands.
+
+# Repair margins after global routing (pre_grt.tcl), from the gap between
+# the estimate and the routed slew on run R2 (worst 1.32 times)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export GRT_SLEW_MARGIN = 25
+export GRT_CAP_MARGIN = 20

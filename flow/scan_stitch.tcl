@@ -277,6 +277,46 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $chain_file
 
+# Port buffers
+# A scan port that meets a flop directly gets a buffer beside its pin, so
+# that every port has one.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
+  set net [$port getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+
+  set name "scan_port_buffer_[string map {[ _ ] {}} [$port getName]]"
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan_stitch: $port_buffers scan ports buffered"
+
 # Supply pins
 # Timing-driven placement adds buffers, and ORFS connects supplies only in
 # its final report, so the new cells are tied to VDD and VSS here.
