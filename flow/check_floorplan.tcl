@@ -634,7 +634,9 @@ foreach inst [$block getInsts] {
   incr gates
   set net [[$inst findITerm SE] getNet]
   set reached 0
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  # The repairs drive scan_en's 11,000 loads through chains of buffers,
+  # some over ten deep.
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {$net eq $scan_enable_net} {
       set reached 1
       break

@@ -13,7 +13,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 3.6 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 3.84 -offset 0.513
 
 # Each rail gets three M7 straps in every feed pitch. The first VDD strap
 # stands on the feed column and the first VSS strap half a pitch east, so
