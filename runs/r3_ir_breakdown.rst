@@ -112,11 +112,26 @@ and 3.40%).
      - 2.40%
      - 17.8%
      - 17.4%
-   * - as above, M7 straps 2.0 um apart (committed)
+   * - as above, M7 straps 2.0 um apart (IR3)
      - 2.26%
      - 2.33%
      - 17.8%
      - 17.2%
+   * - as above, M6 at 3.84 um (committed)
+     - 2.56%
+     - 2.53%
+     - 16.7%
+     - 17.2%
+   * - as above, M6 at 4.0 um
+     - 2.57%
+     - 2.68%
+     - 15.9%
+     - 17.2%
+
+The 3.6 um M6 pitch of IR3 failed the floorplan check, which counts a track
+as blocked where a wire on it would break the M6 spacing to a strap: 20.8% of
+the M6 tracks on the new placement, over the fifth allowed. The committed grid
+therefore has M6 every 3.84 um, at a cost of 0.3 points of drop on VDD.
 
 Wider M6 (0.416 um at 4.8 um) put the VSS rows off the banks and read 3.41% on
 VSS. A fourth M7 strap would take M7 to about 23% of its tracks (estimated
@@ -126,8 +141,8 @@ Result
 ======
 
 IR3 is ``signoff run --only ir`` (9 minutes, 4 cores) on a copy of R2's final
-database whose supply wiring was removed and built again by pdngen from this
-pdn.tcl, with the project's limits and sources:
+database whose supply wiring was removed and built again by pdngen with M6
+at 3.6 um, with the project's limits and sources:
 
 .. code-block:: text
 
