@@ -46,7 +46,7 @@ mutants:
 # The function checks run beside the flow, which stops at global placement.
 # The CI machine's core count is not known, so we size for 15 cores: the
 # flow's threads, one sign-off run's jobs and one single-threaded step.
-.PHONY: ci-checks ci-flow function ci-model-test ci-cases-check ci-reset-x
+.PHONY: ci-checks ci-flow function ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
 
 CI_CORES ?= 15
 CI_JOBS = 3
@@ -60,9 +60,9 @@ timed = start=$$(date +%s); $(1); status=$$?; \
 ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: early check-place function ci-model-test ci-cases-check ci-reset-x
+ci-checks: early check-place function ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
 
-ci-model-test ci-cases-check ci-reset-x: ci-%:
+ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount: ci-%:
 	$(call timed,$(MAKE) --no-print-directory $*)
 
 function:
@@ -141,6 +141,11 @@ own-checks:
 # Scan
 # SCAN_ODB runs the check on a netlist written from that database instead,
 # for example $(PLACED_ODB) before a final netlist exists.
+# Proof that the row-update mutant of wrf_stuff is unobservable
+.PHONY: formal-wrf-row-amount
+formal-wrf-row-amount:
+	sby -f tests/formal/wrf_row_amount.sby -d build/formal/wrf_row_amount
+
 .PHONY: scan-shift
 scan-shift:
 	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(FLOW_RESULTS)/6_final.v) \

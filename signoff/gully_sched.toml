@@ -28,6 +28,33 @@ model = ["sim/fakeram7_64x21.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# The idle run again, with probes on the clock gate cells and the SRAM
+# clock pins (tb/clock_watch.sv)
+[[extra_bench]]
+top = "gully_sched_tb"
+files = ["tb/clock_watch.sv", "tb/gully_sched_tb.sv"]
+defines = ["CLOCK_WATCH", "SRAM_CLOCK_GATES"]
+plusargs = ["+test=idle +case=tests/cases/directed.txt"]
+
+# Every run again with the SRAM clock gates forced open, so that a macro
+# word used later than the cycle after its read comes back unknown
+# (tb/sram_gates_open.sv)
+[[extra_bench]]
+top = "gully_sched_tb"
+files = ["tb/sram_gates_open.sv", "tb/gully_sched_tb.sv"]
+defines = ["SRAM_GATES_OPEN"]
+plusargs = ["+test=workload +case=tests/cases/workload.txt",
+            "+test=idle +case=tests/cases/directed.txt",
+            "+test=core_reset +case=tests/cases/random_1.txt",
+            "+test=ring_reset +case=tests/cases/random_2.txt",
+            "+test=overrun +case=tests/cases/random_1.txt",
+            "+test=backpressure +case=tests/cases/random_2.txt",
+            "+test=saturation +case=tests/cases/saturation.txt",
+            "+test=registers +case=tests/cases/extremes.txt",
+            "+test=directed +case=tests/cases/directed.txt",
+            "+test=random +case=tests/cases/random_1.txt",
+            "+test=random +case=tests/cases/random_2.txt"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gully_sched.sdc"]

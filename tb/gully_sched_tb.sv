@@ -1535,6 +1535,10 @@ module gully_sched_tb;
     for (int k = 0; k < 5000; k++) begin
       @(negedge core_clk);
       #0.1;
+`ifdef CLOCK_WATCH
+      if (k == 0)
+        clock_watch::counting = 1;
+`endif
       if (cfg_load || cfg_conn != conn || cfg_perm != perm || cfg_guard != guard || res_valid
           || !rpt_ready || ring_out_valid) begin
         fail("outputs moved during the idle window");
@@ -1544,7 +1548,99 @@ module gully_sched_tb;
     $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
     if (ring_words != ring_before)
       fail("ring words sent during the idle window");
+`ifdef CLOCK_WATCH
+    @(negedge core_clk);
+    clock_watch::counting = 0;
+    check_idle_clocks(start_ns);
+`endif
   endtask
+
+`ifdef CLOCK_WATCH
+  // Gated clocks in the idle window
+  function automatic void check_idle_clocks(real start_ns);
+    string units[5] = '{"u_fill_gate", "u_peel_gate", "u_stream_gate",
+                        "u_playout.u_output_gate", "u_res_stream.u_output_gate"};
+    int    seen[5] = '{default: 0};
+    int    cells;
+    int    known;
+
+    // A gate-level netlist has its clock gate cells written out as latches,
+    // so no cell is left to watch and only the RTL and mutant runs check the
+    // gate cells. A wrapper without a watched cell means the probe is lost.
+    cells = clock_watch::gate_edges.size() + clock_watch::sram_cells;
+    if (cells == 0) begin
+      if (clock_watch::wrappers != 0)
+        fail($sformatf("%0d clock gate wrappers but no clock gate cell watched", clock_watch::wrappers));
+      else
+        note("no clock gate cell instances in this netlist, unit gates not watched");
+    end else begin
+      if (clock_watch::wrappers != 0 && clock_watch::wrappers != cells)
+        fail($sformatf("%0d clock gate wrappers against %0d cells watched",
+                       clock_watch::wrappers, cells));
+      foreach (clock_watch::gate_edges[name]) begin
+        known = 0;
+        foreach (units[u])
+          if (clock_watch::contains(name, units[u])) begin
+            seen[u]++;
+            known = 1;
+          end
+        if (!known)
+          fail($sformatf("clock gate %s is not one of the unit gates", name));
+        else if (clock_watch::gate_edges[name] != 0)
+          fail($sformatf("%s passed %0d rising edges in the idle window",
+                         name, clock_watch::gate_edges[name]));
+        else
+          note($sformatf("%s closed, last edge %0d cycles before the idle window", name,
+                         $rtoi((start_ns - clock_watch::gate_last_ns[name]) / period_ns)));
+      end
+      foreach (units[u])
+        if (seen[u] != 1)
+          fail($sformatf("unit gate %s watched %0d times", units[u], seen[u]));
+      note($sformatf("%0d unit and %0d SRAM clock gate cells found",
+                     clock_watch::gate_edges.size(), clock_watch::sram_cells));
+    end
+
+    // The SRAM rule is checked at the macro pins, which every level keeps.
+    // It waits for the SRAM clock gates, since a free macro clock fails it in
+    // every cycle.
+`ifdef SRAM_CLOCK_GATES
+    if (cells != 0 && clock_watch::sram_cells != 21)
+      fail($sformatf("%0d SRAM clock gate cells, 21 expected", clock_watch::sram_cells));
+    if (clock_watch::macro_edges.size() != 21)
+      fail($sformatf("%0d SRAM macros watched, 21 expected", clock_watch::macro_edges.size()));
+    foreach (clock_watch::macro_edges[name])
+      if (clock_watch::macro_edges[name] != 0)
+        fail($sformatf("%s clocked without chip enable %0d times in the idle window",
+                       name, clock_watch::macro_edges[name]));
+    note($sformatf("%0d SRAM clock pins checked", clock_watch::macro_edges.size()));
+`else
+    note("SRAM clock pins not checked (SRAM_CLOCK_GATES not defined)");
+`endif
+  endfunction
+`endif
+
+`ifdef SRAM_GATES_OPEN
+  // SRAM clock gates forced open
+  function automatic void check_open_gates();
+    int quiet = 0;
+
+    if (sram_gates::forced != 21)
+      fail($sformatf("%0d SRAM clock gates forced open, 21 expected", sram_gates::forced));
+    foreach (sram_gates::free_edges[name])
+      if (sram_gates::free_edges[name] == 0) begin
+        fail($sformatf("%s passed no edge without chip enable", name));
+        quiet++;
+      end
+    if (sram_gates::unit_test_edges.size() != 5)
+      fail($sformatf("%0d unit clock gates watched, 5 expected", sram_gates::unit_test_edges.size()));
+    foreach (sram_gates::unit_test_edges[name])
+      if (sram_gates::unit_test_edges[name] != 0)
+        fail($sformatf("%s passed %0d edges with its test enable high", name,
+                       sram_gates::unit_test_edges[name]));
+    note($sformatf("%0d SRAM clock gates forced open, %0d of them clocked without chip enable, %0d unit gates left alone",
+                   sram_gates::forced, sram_gates::forced - quiet, sram_gates::unit_test_edges.size()));
+  endfunction
+`endif
 
   task automatic read_counters(output logic [31:0] value[8]);
     for (int k = 0; k < 8; k++)
@@ -2123,6 +2219,9 @@ module gully_sched_tb;
       fail("no residual stream was seen");
     note($sformatf("%0d frame syncs, %0d reports, %0d ring words, slowest frame %0d cycles",
                    syncs_done, taken_total, ring_words, max_frame_cycles));
+`ifdef SRAM_GATES_OPEN
+    check_open_gates();
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
