@@ -92,11 +92,15 @@ Units
 Wrappers stand between the logic and every cell that is not inferred:
 ``sram_256x32``, ``sram_64x21``, ``sram_64x256``, ``clock_gate`` (an
 ICGx1 cell with its test enable on ``scan_en``), ``sync_2ff`` and
-``reset_sync``. The kit ships no behavioural model of fakeram7_64x256, and its
-other fakeram models OR a write into the old word, so the project has its own
-models of all three macros. They write the new word, return the old word on a
-read in the cycle of a write to the same address, and return unknown data in a
-cycle after the chip enable was low.
+``reset_sync``. The kit ships no behavioural model of
+fakeram7_64x256, and its other fakeram models OR a write into the old word, so
+the project has its own models of all three macros. They write the new word,
+return the old word on a read in the cycle of a write to the same address, and
+return unknown data after a clock edge with the chip enable low. Each SRAM
+wrapper clocks its macro through a ``clock_gate`` enabled by the chip enable,
+so the macro sees an edge only in a cycle that accesses it and holds its last
+read word in between. The logic uses a read word only in the cycle
+after its access.
 
 LANES is the sizing parameter of the top level. It may be 16 (one lane per
 bank) or 8 (one lane per two banks, four more cycles a peel as built). It is 8,
@@ -151,7 +155,11 @@ clear below).
 
 Every unit clock gate is forced open while its domain's internal reset is
 asserted, since every flop resets synchronously and a closed gate would keep
-its old state.
+its old state. The gates that synthesis adds on ``core_clk`` and ``ring_clk``
+open in reset too, because the reset is part of their enables. The SRAM clock
+gates have no reset term. Every chip enable comes from registers that reset
+to idle, so no macro is accessed during reset, and the macros have no state
+that a reset edge would clear.
 
 Frame timeline
 ==============
@@ -694,19 +702,31 @@ lower left corner.
   facing east (mirrored), set 0 in the western column at x = 8.64 and set 1
   at x = 27.00, with a 10 um channel between the columns for the first
   column's pins. The band of 6.5 um west of them holds the report registers
-  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 34.272 to
-  118.272, centred on the core.
+  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 34.224 to
+  118.320, centred on the core, with two M4 tracks (0.096 um) between the
+  two macros of a column. Abutted, the upper macro's lowest pin stood closer
+  to the lower macro's edge than the M4 spacing allows.
 * ``wrf_stuff`` sits between the demand macros and the working banks.
-* The 16 working banks stand in two columns of eight on either side of the
-  flag and matching array, banks 0 to 7 on the left and 8 to 15 on the right.
-  Banks are stacked on a pitch of 11.232 um (11.2 um rounded up to whole M4
-  tracks of 0.048 um, so every bank's pins stay on track), so a column is
-  7 x 11.232 + 11.2 = 89.824 um tall, from y = 31.344 to 121.168. The left
-  column is mirrored so that both columns face the array with their pins.
+* The 16 working banks stand in two columns of eight, banks 0 to 7 on the
+  left and 8 to 15 on the right.
+  Banks are stacked on a pitch of 11.328 um (11.2 um rounded up to whole M4
+  tracks of 0.048 um, so every bank's pins stay on track, plus the same gap
+  of two tracks), so a column is 7 x 11.328 + 11.2 = 90.496 um tall, from
+  y = 31.008 to 121.504. The left
+  column is mirrored so that both columns face each other with their pins.
   The column centres are x = 72.145 and 132.139, each midway between a VDD
-  and a VSS feed column (72.16 and 132.16, snapped to the site grid). Each
-  lane sits between its bank's pins and the array, and the minimum tree sits
-  at the array's centre.
+  and a VSS feed column (72.16 and 132.16, snapped to the site grid). Lanes
+  0 to 3 sit between the columns and lanes 4 to 7 east of the right column,
+  with the minimum tree among the eastern lanes.
+* The flag and matching array is placed in a band along the north edge, above
+  the bank columns, from about x = 88 to 164 and y = 104 up to the core's top
+  edge. The placer puts it there because the matching logic, the peel
+  controller and the lanes pull on the flags from both sides, and setup is
+  met with it there (run F3). An inclusive region between the bank columns
+  was tried in run X1 and is not used. It shared its area with every
+  other cell, so the legalizer left 136 flag registers outside it, and setup
+  after global placement lost about 150 ps, because the matching gates carry
+  no unit name after flattening and stayed outside the region.
 * The schedule store is in the north-east corner with its pins facing west,
   at x = 176.472 to 209.722 and y = 103.584 to 150.384, and ``playout`` and
   ``res_stream`` fill the band below it, beside the east pins.
@@ -725,22 +745,32 @@ straps over every SRAM to reach its M4 pins:
 
    * - Layer
      - Straps
-     - Share of the tracks (run D2)
+     - Share of the tracks (strap_share_pct, R2 with this grid)
    * - M1, M2
      - 18 nm rails on every row (0.54 um pitch)
      -
    * - M5
      - 0.12 um, a VDD and a VSS strap every 5.4 um
-     - 7.3%
+     - 6.7%
    * - M6
-     - 0.288 um, a VDD and a VSS strap every 5.4 um
-     - 13.9%
+     - 0.288 um, a VDD and a VSS strap every 3.84 um
+     - 16.7%
    * - M7
-     - 0.544 um, VDD every 20 um on the feed columns, VSS 10 um east of them
-     - 6.2%
+     - 0.544 um, three straps of each rail in every 20 um: VDD on the feed
+       columns and 2 and 4 um east of them, VSS 10 um east of the feed
+       columns and 2 and 4 um west of that
+     - 17.2%
    * - M5 over each SRAM
-     - 0.12 um every 2.4 um, joining its M4 rails to the M6 straps
+     - 0.12 um every 0.96 um, joining its M4 rails to the M6 straps
      -
+
+The first grid (M6 every 5.4 um, one M7 strap of each rail in every 20 um,
+SRAM straps every 2.4 um) dropped 6.0% on VDD at bank 0 in sign-off run F3.
+Almost half of that drop was in the single M6 strap that carried a bank's
+current sideways from the M7 strap to the bank's own M5 straps, and another
+quarter in the M7 strap itself. The closer M6 straps give every bank at least
+two straps of each rail, and the extra M7 straps stand over the bank columns
+(runs/r3_ir_breakdown.rst).
 
 The chip's grid feeds each rail at points on the block's M7 straps, on a 20 um
 square grid with VSS offset by half a pitch in both directions, and these are
@@ -767,6 +797,18 @@ branch, and the flow then takes delay buffers out of it until the port
 registers on it sit at the mean arrival. ``ring_clk`` has its own small tree
 from the south pin.
 
+The block is idle while no report is offered, no frame sync or ring word
+arrives, the residual stream of the last decomposition has ended and the
+play-out holds one configuration with no load due. From the 100th cycle of an
+idle period to its end, no unit clock gate passes a rising edge. This covers
+the fill, peel and stream gates and the output gates of ``playout`` and
+``res_stream``. In the same period each SRAM clock pin rises only in a cycle
+in which that macro's chip enable is high. The testbench checks both rules in
+its idle run, built with its clock probes, over a window of 5,000 cycles that
+starts about 1,000 cycles after the last residual beat. The unit gates are
+watched in RTL simulation only, because the netlists keep no clock gate cell
+by name.
+
 Test
 ====
 
@@ -774,7 +816,8 @@ There are 8 scan chains, ordered by placement. Chains 0 to 6 hold the
 ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses
 clocks. Only the reset synchronizers' first two stages stay off the chains,
 and no chain ends on a synchronizer's first stage. Clock gates are open while
-``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied
+``scan_en`` is high, the SRAM gates too, so shift writes the macros at random
+and leaves their contents undefined. The scan ports stand in the RTL with ``scan_out`` tied
 low, and the flow stitches the chains after placement. In the netlist each
 ``scan_out`` follows the last flop of its chain in every mode, so it has no
 defined value outside scan test.
