@@ -34,10 +34,6 @@ proc dfflibmap {args} {
   yosys clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
     -min_net_size $::env(CLOCK_GATE_MIN_REGISTERS)
 
-  # Legalizing rebuilds some registers under new names, and the equivalence
-  # check matches registers by the names of their outputs.
-  yosys rename -wire
-
   yosys dfflibmap {*}$args
 }
 
