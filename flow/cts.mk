@@ -13,3 +13,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # get a buffer on their clock pin (post_cts.tcl). The limit is 58.8 ps at
 # the slow corner, and routing added about 9 ps to the tree's figure.
 export PORT_SKEW_TARGET = 20
+
+# Delay buffers of the trunk's feed that the SRAM tree taps ahead of
+# (post_cts.tcl), about 25 ps each at the slow corner
+export SRAM_TAP_LEVELS = 4

@@ -37,8 +37,22 @@ proc clock_buffer {name input x y} {
   return $net
 }
 
-lassign [[[clock_driver $trunk] getInst] getLocation] trunk_x trunk_y
-set root_net [clock_buffer clkbuf_sram_root $trunk $trunk_x [expr {$trunk_y - 1080}]]
+# The tap sits SRAM_TAP_LEVELS delay buffers up the chain that the tree
+# builder put ahead of the trunk, so the macros are clocked about 80 ps
+# before the registers. With the gate and its buffer they came 20 to 28 ps
+# after the register mean, and the hold repair then spent about 6,700
+# buffers, most at the macro inputs. An early macro clock costs setup only
+# on the macro inputs, which have over 400 ps to spare.
+set trunk_buffer [[clock_driver $trunk] getInst]
+lassign [$trunk_buffer getLocation] trunk_x trunk_y
+set tap [[$trunk_buffer findITerm A] getNet]
+for {set level 0} {$level < $::env(SRAM_TAP_LEVELS)} {incr level} {
+  set driver [clock_driver $tap]
+  if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} break
+  set tap [[[$driver getInst] findITerm A] getNet]
+}
+puts "post_cts: SRAM tree tapped $level delay buffers ahead of the trunk, at net [$tap getName]"
+set root_net [clock_buffer clkbuf_sram_root $tap $trunk_x [expr {$trunk_y - 1080}]]
 
 # Columns: gates whose clock pins share an x within 10 um
 set pins {}

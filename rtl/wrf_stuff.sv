@@ -252,10 +252,7 @@ module wrf_stuff (
           step_count <= 5'd0;
           if (read_count == 8'hff) begin
             frz_re <= 1'b0;
-            if (state == SUM)
-              state <= SUM_WAIT;
-            else
-              state <= FILL_WAIT;
+            state <= state_t'((state == SUM) ? SUM_WAIT : FILL_WAIT);
           end
         end
 
@@ -273,10 +270,7 @@ module wrf_stuff (
 
         NORMALIZE: begin
           step_count <= 5'd0;
-          if (total == 26'd0)
-            state <= FACTOR;
-          else
-            state <= DIVIDE;
+          state <= state_t'((total == 26'd0) ? FACTOR : DIVIDE);
         end
 
         DIVIDE: begin
