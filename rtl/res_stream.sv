@@ -66,7 +66,6 @@ module res_stream (
   logic [3:0] read_pointer;
   logic       empty;
   beat_t      head;
-  beat_t      incoming;
 
   // Output stage
   logic       closing;
@@ -160,15 +159,9 @@ module res_stream (
   assign empty = write_pointer == read_pointer;
   assign head = queue[read_pointer[2:0]];
 
-  always_comb begin
-    incoming.last = stage_pair[6] == 10'h3ff;
-    incoming.pair = stage_pair[6];
-    incoming.count = leftover;
-  end
-
   always_ff @(posedge clk) begin
     if (push)
-      queue[write_pointer[2:0]] <= incoming;
+      queue[write_pointer[2:0]] <= '{stage_pair[6] == 10'h3ff, stage_pair[6], leftover};
   end
 
   always_ff @(posedge clk) begin
