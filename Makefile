@@ -83,17 +83,19 @@ check-place: ci-flow
 	$(call timed,$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(CI_ODB) PLACEMENT_STAGE=global)
 
 # Everything, outside CI
-# The whole sign-off run, the idle power check on the same netlist and
+# The hand-off views, the whole sign-off run (which compares the committed
+# views with the built ones), the idle power check on the same netlist and
 # parasitics, and our own checks on the final database. A failure anywhere
 # fails the target, after every check has run.
 IDLE_CONFIG := signoff/gully_sched_idle.toml
 
 signoff: gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
-	for check in own-checks scan-shift reset-x check-floorplan; do \
+	for check in own-checks scan-shift reset-x check-floorplan views-check; do \
 	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	done; \
