@@ -87,12 +87,14 @@ check-place: ci-flow
 # views with the built ones), the idle power check on the same netlist and
 # parasitics, and our own checks on the final database. A failure anywhere
 # fails the target, after every check has run.
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
 IDLE_CONFIG := signoff/gully_sched_idle.toml
+SIGNOFF_FLAGS ?=
 
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
 	for check in own-checks scan-shift reset-x check-floorplan views-check; do \
