@@ -114,3 +114,6 @@ power-sources: floorplan
 	  FEED_PITCH=$$(sed -n 's/^export FEED_PITCH = //p' flow/config.mk) \
 	  FEED_OFFSET=$$(sed -n 's/^export FEED_OFFSET = //p' flow/config.mk) \
 	  openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+# Post-route ECO on the routed database (make eco), outside make signoff
+include flow/eco.mk

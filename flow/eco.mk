@@ -1,0 +1,41 @@
+# Post-route ECO of gully_sched (included by flow.mk)
+
+# The ECO writes 6_1_fill.odb of a variant of its own, and the stock final
+# report and GDS steps make that variant's 6_final.odb and 6_final.gds.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/gully_sched/$(ECO_VARIANT)
+
+# Margins below the slow corner's slew and capacitance limits (percent) and
+# above zero hold slack at the fast corner (ps)
+ECO_SLEW_MARGIN = 10
+ECO_CAP_MARGIN = 10
+ECO_HOLD_MARGIN = 5
+
+# Routing ends after the router's fifth pass. The passes after it only
+# work the stubborn tiles again, at 33 GB and 9 minutes each, over
+# markers that they never cleared on R2's database.
+ECO_ROUTE_ITERATIONS = 4
+
+ECO_ENV = ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+
+# The router can stop on a pin without access (DRT-1231). The stage then
+# lists that pin's net and leaves a .retry file, and the next run routes the
+# net again with the touched ones, up to two more runs.
+ECO_ACCESS = $(ECO_RESULTS)/6_0_eco_access.txt
+ECO_RETRY = $(ECO_RESULTS)/6_0_eco.retry
+eco_run = $(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) run
+
+.PHONY: eco
+
+# An earlier run's results go first, so the report never reads an old
+# 6_1_fill.odb.
+eco: gds
+	$(FLOW_STAGE) eco $(FLOW_STAMPS) $(ECO_RESULTS)/6_final.gds \
+	  $(FLOW_STAMPS)/gds $(FLOW_SETTINGS) flow/eco.tcl flow/eco.mk -- \
+	  sh -c "rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_ACCESS) $(ECO_RETRY) && \
+	    { $(call eco_run,6_0_eco) || \
+	      { test -f $(ECO_RETRY) && $(call eco_run,6_0_eco_2); } || \
+	      { test -f $(ECO_RETRY) && $(call eco_run,6_0_eco_3); }; } && \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds"
