@@ -28,6 +28,19 @@ model = ["sim/fakeram7_64x21.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# The committed hand-off views equal the ones that make views builds
+[[rebuilt]]
+committed = "views/gully_sched.lef"
+built = "build/views/gully_sched.lef"
+
+[[rebuilt]]
+committed = "views/gully_sched_ss.lib"
+built = "build/views/gully_sched_ss.lib"
+
+[[rebuilt]]
+committed = "views/gully_sched_ff.lib"
+built = "build/views/gully_sched_ff.lib"
+
 # The idle run again, with probes on the clock gate cells and the SRAM
 # clock pins (tb/clock_watch.sv)
 [[extra_bench]]
