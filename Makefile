@@ -9,6 +9,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+
+# The final database is the post-route ECO's (flow/eco.mk).
+FINAL_RESULTS = $(ECO_RESULTS)
+VIEWS_RESULTS = $(FINAL_RESULTS)
 include flow/views.mk
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
@@ -91,15 +95,15 @@ check-place: ci-flow
 IDLE_CONFIG := signoff/gully_sched_idle.toml
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
 	for check in own-checks scan-shift reset-x check-floorplan views-check; do \
-	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	done; \
 	exit $$status
 
@@ -109,8 +113,8 @@ signoff: gds
 .PHONY: own-checks stack-shapes slvt-pct strap-share-pct utilization-pct port-skew-ps
 
 PYTHON_EXE ?= python3
-CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
-CHECK_FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_GDS ?= $(FINAL_RESULTS)/6_final.gds
+CHECK_FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CHECK_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 CHECK_CTS_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CHECK_SPEF ?=
@@ -152,5 +156,5 @@ formal-wrf-row-amount:
 
 .PHONY: scan-shift
 scan-shift:
-	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(FLOW_RESULTS)/6_final.v) \
+	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(FINAL_RESULTS)/6_final.v) \
 	  --chains $(FLOW_RESULTS)/scan_chains.txt

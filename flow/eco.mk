@@ -6,10 +6,12 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/gully_sched/$(ECO_VARIANT)
 
 # Margins below the slow corner's slew and capacitance limits (percent) and
-# above zero hold slack at the fast corner (ps)
+# above zero hold slack at the fast corner (ps). The hold margin covers the
+# gap to sign-off's hold, which read -1.4 ps on R3's scan_in[2] path where
+# this stage read at least +6.2 ps.
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
-ECO_HOLD_MARGIN = 5
+ECO_HOLD_MARGIN = 15
 
 # Routing ends after the router's fifth pass. The passes after it only
 # work the stubborn tiles again, at 33 GB and 9 minutes each, over
