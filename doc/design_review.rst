@@ -151,3 +151,213 @@ runs as in the run table under runs/.
      - Staging registers and a COMMIT bit copy the whole set at once.
      - bench ``registers``, two writes around a frame sync without COMMIT
      - closed: ``registers`` passes
+
+Clock gating review
+===================
+
+The SRAM clock gates and the synthesis gates on ``core_clk`` and ``ring_clk``
+were added after RTL freeze for the idle power target. One reviewer who had no
+part in the change read it against the requirements, the specification and
+the interface, with a one-stage timing model of the gate and the macro pin on
+run R2's database, a one-wrapper testbench and bench runs with the SRAM gates
+forced open. The findings below are the cases that reading found, with the
+fix now in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - CG-1
+     - Each SRAM gate is an ICGx1 that drives its macro's clock pin (25
+       fF) directly. In the one-stage model it takes 189 ps at the slow
+       corner and 79 ps at the fast corner, against 49 ps and 27 ps for
+       the BUFx12 level that it replaces, and its output slew is 385 ps
+       against the cell's 320 ps limit and the macro library's 227 ps.
+       The macros are then clocked about 140 ps (slow) and 55 ps (fast)
+       later than in R2. R2's worst macro read, into ``local_min`` of
+       lane 6, has 78.9 ps of setup slack, so it would fail by about 60
+       ps, as run T2 did with a BUFx4 of 188 ps. Hold at the macro
+       inputs, now +18.1 ps at the fast corner (``addr_in`` of bank 8)
+       and +93.9 ps at the slow corner, would fail by about 40 ps at
+       both. The gate's output net is off the tree builder's view and ICG
+       cells are excluded from sizing, so no later step repairs it.
+     - high
+     - The SRAM gate stays an ICGx1 in the RTL, and the flow puts a
+       BUFx12 between each gate and its macro's clock pin
+       (flow/post_cts.tcl). The SRAM tree taps the trunk's feed four
+       delay buffers ahead of the trunk, so the macros are clocked before
+       the registers. An ICGx8DC in the RTL was tried first, and was
+       dropped when the rtl check failed on its netlist, though that
+       failure later proved to have another cause.
+     - after the tree: macro clock arrival against the register mean,
+       setup of the macro reads, hold at the macro inputs, sign-off slew
+     - closed: after R3's tree the macros are clocked at 391 to 400 ps
+       against a register mean of 493 ps at SS, with 2,847 hold buffers;
+       in F4 setup at SS is +13.6 ps, no pin is over the slew limit, and
+       no hold miss is at a macro
+   * - CG-2
+     - Enable timing at the SRAM gates. The gate's clock pin sits one
+       BUFx12 level ahead of where the macro clock pin was, and the
+       enable setup of ICGx1 is 57 to 72 ps (slow corner, 5 to 80 ps
+       slews) against the macro's 50 ps. The checks are plain
+       ``core_clk`` setup and hold checks of the ICG cell, live in func
+       (``scan_en`` at 0), and no exception of the constraints reaches
+       them, since every enable cone holds only ``core_clk`` registers.
+       With R2's worst ``ce_in`` setup slack of 443.8 ps (bank 0) the
+       enable keeps roughly 370 ps, and hold has the gate clock about 150
+       ps ahead of the launching registers. Not a fault, but the margin
+       is visible only after the tree, since CI times ideal clocks.
+     - low
+     - None needed.
+     - after the tree: setup and hold to the ENA pins of the 21 SRAM
+       gates
+     - closed: F4 timed the ENA pins in func with no exception, and its
+       only timing miss is one scan input path
+   * - CG-3
+     - The wrapper comment says that without an edge the macro keeps its
+       read data "exactly as it does for an edge with ce low", and the
+       specification (Design, wrappers) says the models return unknown
+       data after a cycle without chip enable. With the gate the model
+       never sees such an edge, so it holds the last word. A one-wrapper
+       testbench (20,000 cycles, a third of them accesses) gave equal
+       words after all 6,674 accesses, and after all 13,326 idle cycles
+       unknown data without the gate but the held word with it. The bench
+       no longer catches logic that uses a read word one cycle too late.
+       All 11 bench runs pass with the gates as changed and also with the
+       SRAM gates forced open (test enable tied high, random data for an
+       unknown word), so no consumer relies on the held word today.
+     - medium
+     - The wrapper comment and the specification (Design) now say that a
+       gated macro holds its last read word and that the logic uses a
+       word only in the cycle after its access. An extra bench forces the
+       21 SRAM gates open through their SE pins (tb/sram_gates_open.sv),
+       so that a late use of a read word reads unknown data again.
+     - extra bench with the SRAM gates open, all 11 runs, under coverage
+       and mutants
+     - closed: the extra bench passes 11 of 11, and fails 11 of 11 on a
+       play-out copy that loads the store word one cycle late
+   * - CG-4
+     - Reset and the SRAM gates, which have no reset term. Every chip
+       enable comes from registers that reset to idle (report, write,
+       clear, frozen read, filling, scan, lane and stream requests), so
+       no access starts during reset, and the macros have no reset of
+       their own that would need an edge. The clear of all four demand
+       macros after reset runs through its own chip enables.
+     - low
+     - The specification (Clocks, resets and modes) now says that the
+       SRAM gates have no reset term and why, and that the synthesis
+       gates open in reset through their enables.
+     - bench ``core_reset`` and the four-state reset simulation
+     - closed: core_reset passes in F4, and the four-state reset
+       simulation gives 11 outputs known
+   * - CG-5
+     - Scan shift and the macros. ``scan_en`` opens every SRAM gate, so
+       in shift each macro takes every shift edge with a chip enable and
+       a write enable decoded from the shifting flops. The arrays are
+       written at random during shift, as they were before the change on
+       the free clock. No scan flop needs a macro edge.
+     - low
+     - The specification (Test) now says that shift writes the macros at
+       random and leaves their contents undefined.
+     - scan shift simulation through every chain
+     - closed: the scan shift check passes 8 of 8 chains on R3's final
+       netlist
+   * - CG-6
+     - Test enables of the synthesis gates. Synthesis ties them low and
+       the scan swap moves them to ``scan_en`` (24 of 24 in the trial
+       run). Nothing fails if a gate is missed. Such a gate closes in
+       shift whenever its enable, decoded from shifting flops, is low,
+       and only the scan shift simulation of ``make signoff`` would find
+       the broken chain.
+     - medium
+     - flow/check_floorplan.tcl fails when the SE pin of any clock gate
+       is not driven from scan_en, through up to 64 buffers.
+     - floorplan check in CI, seen once to fail on a gate left on its tie
+     - closed: 49 of 49 gates on the globally placed database of R3, and
+       the check fails on a copy with one SE moved to a net of its own
+   * - CG-7
+     - Folded reset of the synthesis gates. The four mapped cells
+       (``$_SDFFE_PP0P_``, ``PP1P``, ``PP0N``, ``PP1N``) equal their
+       originals with reset over enable, by an induction proof in Yosys.
+       The same proof fails with ``E & R`` in place of ``E | R``. The
+       whole mapping sequence with the gate as a latch model equals a
+       test module over 20 cycles, and fails with the bad map. Active-low
+       synchronous resets are not mapped and come out as ungated flops,
+       which is correct. The design has none.
+     - low
+     - None.
+     - sign-off equivalence on the new netlist (clock gates are proved as
+       enables)
+     - closed: equiv and rtl pass in F4
+   * - CG-8
+     - ``rpt_valid`` reaches a synthesis gate's enable through ``accept``
+       (the gate of the 26 report registers), and the gates stand at the
+       north clock pin. The report budget counts from the register mean
+       (441 ps in R2) while a root gate is clocked at about 160 ps, so
+       the path from the west pins to the gate has about 1,236 ps
+       required against 1,131 ps at the ``accept`` gate in R2. That
+       leaves about 100 ps for the wire to the north edge. A slack of 0
+       to +40 ps is expected. Global placement times ideal clocks and
+       shows about 400 ps more, so CI cannot see it.
+     - medium
+     - The report input registers stay out of the synthesis gating
+       (CLOCK_GATE_EXCLUDE = u_demand_acc.* in flow/config.mk), so no
+       gate enable depends on an input port.
+     - the rtl and timing checks of the sign-off run
+     - closed: rtl passes in F4, and setup at SS is met (+13.6 ps)
+   * - CG-9
+     - Gates on ``ring_clk`` and the crossings. Six of the 24 gates are
+       on ``ring_clk`` (283 registers: the set transfer's holding
+       register, the status copy and four register groups of the ring
+       node). The status holding register is gated on ``core_clk``. Every
+       enable cone of the 24 holds only registers of the gate's own clock
+       and the reset pins, so no enable crosses clocks or falls under the
+       crossing exceptions. The status copy is now loaded through a gate
+       whose enable follows the synchronized request, which is the
+       qualified scheme.
+     - low
+     - None.
+     - sign-off crossings check on the new netlist
+     - closed: crossings passes 6 of 6 in F4
+   * - CG-10
+     - Placement of the SRAM gates before the tree. Each gate is put 4 um
+       west of its macro's clock pin. The 12 macros placed MY (the demand
+       macros and banks 0 to 7) have that pin on their east edge, so the
+       gate starts inside the macro (a bank is 5.51 um wide) and the
+       legalizer may take it to the far side, which lengthens the gate's
+       output wire (see CG-1).
+     - medium
+     - pre_cts.tcl puts each gate 4 um from its macro's clock pin on the
+       pin's side of the macro, as the macro's orientation gives it.
+     - the gates' distance from their macro clock pins on the final
+       database
+     - closed: every SRAM gate of R3's final database stands within 5.0
+       um of its macro's clock pin, none over its macro
+   * - CG-11
+     - The specification still describes the old clock structure. It
+       gives the SRAM tree as three BUFx12 levels that arrive with the
+       registers (run T4), mentions no SRAM gate and no synthesis gate,
+       and gives the wrapper ``clock_gate`` as ICGx1 only. In R2 the
+       macros arrive at 330 to 352 ps against a register mean of 441 ps
+       (slow corner).
+     - medium
+     - The specification's clocking section describes the gates, the SRAM
+       tree as built and its measured arrivals.
+     - review of the specification after the first tree with the gates
+     - closed: the clocking section gives the gates, the SRAM tree and
+       R3's arrivals
+   * - CG-12
+     - Idle power. At idle the SRAM tree's root and column buffers and
+       the 21 gate clock pins still toggle, and the macro pins (525 fF in
+       all) and 1,246 registers stop. Whether this reaches 15% is not
+       known, since no run with the gates has reached the power check.
+     - low
+     - None until measured.
+     - idle power check of ``make signoff`` (28.9% in F2)
+     - closed: idle_power_pct 13.86% in F4 (runs/i1_idle_power.rst)

@@ -782,20 +782,35 @@ pitch already costs 17 to 21 mV of the 21 mV allowed (3% of 0.7 V), which is
 why the pitch is 20 um. The feed points are written by flow/power_sources.tcl
 from the floorplan into the sign-off configuration.
 
-The ``core_clk`` tree starts at the north pin. The unit clock gates stand
-beside the pin, so each gated branch grows from the root and arrives within a
-gate delay of the free trunk, and the configuration and residual output
-registers have gates of their own, since they change only on a new
-configuration or residual beat. When the block is idle only the trunk, the
-play-out counters, the frame-sync and report input registers and the ring
-crossing still toggle. The SRAM clock pins stay off the tree builder's view
-and get a tree of their own after it, three levels of BUFx12 from the free
-trunk's root net, so the macros arrive with the registers (455 to 479 ps
-against a register mean of 464 ps at the slow corner, run T4) and load no
-register net. The tree builder delays the free trunk to the deepest gated
-branch, and the flow then takes delay buffers out of it until the port
-registers on it sit at the mean arrival. ``ring_clk`` has its own small tree
-from the south pin.
+The ``core_clk`` tree starts at the north pin. Every clock gate but the SRAM
+gates stands beside its clock's pin, so each gated branch grows from the root
+and arrives within a gate delay of the free trunk. These are the fill, peel
+and stream gates, the output gates of ``playout`` and ``res_stream``, which
+open only for a new configuration or residual beat, and the 23 gates that
+synthesis puts on the registers of ``core_clk`` and ``ring_clk`` that load
+under a shared enable (flow/synth.tcl, groups of at least 8 registers, 17 on
+``core_clk`` and 6 on ``ring_clk``). The
+report input registers keep their enable as logic, because ``rpt_valid``
+arrives from the west pins and a gate at the north pin would leave their
+input budget too little wire. With the synthesis gates only 258 registers
+hang on the free ``core_clk`` trunk (the play-out counters, the frame-sync and
+report input registers and a few state registers). The six ``ring_clk`` gates
+stand at the south pin, where ``ring_clk`` has its own small tree.
+
+Each SRAM gate stands beside its macro's clock pin and drives the pin through
+a BUFx12 of its own, because the ICGx1 would take 189 ps to drive the 25 fF
+pin alone. The gates stay off the tree builder's view and get a tree of their
+own after it, a BUFx12 root and one BUFx12 for each column of macros, fed four
+delay buffers ahead of the free trunk. The macros are so clocked about 95 ps
+before the registers (391 to 400 ps against a register mean of 493 ps at the
+slow corner after R3's tree). An early macro clock costs setup only on the
+macro inputs, which have over 400 ps to spare, and saves the hold buffers
+that a late one needs at every macro input (about 6,700 in a trial with the
+macros 20 ps late, 2,847 in R3). The tree builder delays the free trunk to
+the deepest gated branch, and the flow then takes delay buffers out of it
+until the port registers on it sit at the mean arrival, and buffers the clock
+pins of port registers more than 20 ps early against the mean. After R3's
+tree the port registers lie within 21.7 ps of the mean.
 
 The block is idle while no report is offered, no frame sync or ring word
 arrives, the residual stream of the last decomposition has ended and the

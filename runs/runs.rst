@@ -231,6 +231,56 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 2
      - 16,369
      - f2_signoff.rst
+   * - IR3
+     - R2 with a new grid
+     - grid only, ir check
+     -
+     -
+     -
+     -
+     -
+     -
+     - r3_ir_breakdown.rst
+   * - E2
+     - R2
+     - post-route ECO, converged
+     - +17.1
+     -
+     - +9.7
+     -
+     - 2 (router, R2's own)
+     -
+     - e2_eco.rst
+   * - R3a to R3d
+     - 5a40184 to 23ca72c
+     - placement to global route, stopped
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - r3_closure.rst
+   * - R3
+     - 7f0a2f9
+     - detailed route, GDS (clean clone)
+     - +13.6 (sign-off, func SS)
+     - 0
+     - -1.4 (sign-off, FF)
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 16,442
+     - r3_closure.rst
+   * - F4
+     - 2588c59
+     - whole sign-off on R3
+     - +13.6
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 16,442
+     - r3_closure.rst, i1_idle_power.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -10,91 +10,90 @@ and status registers sit on the chip's register ring. The block is one flat
 level on ASAP7 with the metal stack cut to M1 to M7, built for 850 MHz, with
 21 SRAM macros.
 
-![Routed layout, M2 to M7](runs/route_layout.png)
+![Placed floorplan of run R3: macros, units and the M6 and M7 straps](runs/floorplan.png)
 
-The picture is the GDS of run R2 (runs/f1_signoff.rst), drawn by
-flow/gds_image.py with one colour a layer: M2 blue, M3 green, M4 orange, M5
-purple, M6 red and M7 brown. The power straps make the grid of M6 and M7
-lines. The four demand macros stand at the west edge, the two columns of
-eight work banks in the middle, and the schedule store in the north-east
-corner, whose M5 straps show in the clear area there. The dense M5 and M6
-wiring beside and between the two bank columns carries the banks' words to
-the lanes and the filling unit. The corners of the core are sparse, since
-the outline holds 52% with the scan flops and the cells gather around the
-macros. runs/place_layout.png is the placed
-database of run P2, cells coloured by unit (flow/layout_image.py).
+The picture is the placed database of run R3, drawn by flow/layout_image.py
+and flow/layout_image.tcl (`make picture`). Cells are coloured by the unit in
+their name, and each gate that lost its unit name in flattening takes the unit
+of most of the cells it shares a net with. The four demand macros stand at the
+west edge, the two columns of eight work banks in the middle, and the schedule
+store in the north-east corner. The flag and matching array fills a band along
+the north edge, the peel lanes sit between and east of the bank columns, and
+the filling unit (wrf_stuff) fills most of the rest. The thin lines are the
+power straps, horizontal on M6 and vertical on M7 (three straps of each rail
+in every 20 um).
+
+## Status
+
+Release 1.0 is not signed off. Run R3 took the RTL through every stage to a
+routed GDS from a clean clone, by make alone, and the post-route ECO stage and
+the whole sign-off run followed in `make signoff` (run F5, below). F5 is not
+SIGNOFF PASS, and two of our own checks are open; signoff/pending lists them
+with their figures and causes. Everything else that F3 left open is met:
+slew, port buffers, port register skew, router markers, IR drop and idle
+power.
 
 ## Targets and results
 
-The design is not signed off. Run R2 took the frozen RTL through every stage
-to a routed GDS, and three whole sign-off runs in both modes followed (F1 to
-F3 in runs/). F3 ended SIGNOFF OPEN: 25 checks passed, and electrical,
-clocks, routing and ir failed on items that all stand in signoff/pending,
-with our own port_skew_ps and idle_power_pct. Setup and hold are met at every
-corner of both modes.
+F4 is the first sign-off run on R3 (clean clone of 7f0a2f9, run from
+2588c59), before the ECO stage joined `make signoff`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +19.6 / +258.1 / +329.4 ps | F3, 768cd8d |
-| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +953.7 / +1,025.3 / +1,065.5 ps | F3, 768cd8d |
-| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +18.9 / +15.9 / +10.7 ps | F3, 768cd8d |
-| Port register skew, core_clk | 5% of the period (58.8 ps) | 66.1 ps at SS, 13 of 281 registers over (pending) | F3, 768cd8d |
-| Clock slew at TT | 60 ps | 41 ps | F3, 768cd8d |
-| Slew at SS | 320 ps | 25 pins over, worst 358 ps (pending) | F3, 768cd8d |
-| Router markers | 0 | 2 (M4 spacing at the stacked demand macros, pending) | F3, 768cd8d |
-| DRC (kit deck) | no class beyond a stock block's | 0 judged, 25,067 markers in stock classes | F3, 768cd8d |
-| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F3, 768cd8d |
-| Static IR drop | 3% per rail | VDD 6.03% (42.2 mV), VSS 3.40% (pending) | F3, 768cd8d |
-| Idle power | at most 15% of the workload's cell power | 28.9% (3.50 mW against 12.11 mW, pending) | F2 and the idle run, 768cd8d |
-| Power on the workload | | 118.9 mW, of which 106.8 mW macros (estimates) | F3, 768cd8d |
-| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F3, 768cd8d |
-| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches; 28 of 30 and 20 of 20; 22 of 22 | F3, 768cd8d |
-| Equivalence, RTL, crossings, structure | pass | pass | F3, 768cd8d |
-| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 92,069 at synthesis, 92,806 placed | F3, 768cd8d |
-| Utilization at floorplan | 52% | 52.0% with scan flops | R2, 65105bb |
-| Outline | 1.4:1 | core 207.576 x 148.230 um, die 211.896 x 152.550 um, die_area_um2 32,325 | F3, 768cd8d |
-| SLVT share | at most 35% of cells | 8.71% | R2, 768cd8d |
-| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 5.40%, 11.97%, 5.83% | R2, 768cd8d |
-| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | R2, 768cd8d |
-| Scan chains | a shift through all 8 | 8 of 8 chains shift in exactly their length (1,563 or 1,564 core flops, 418 ring flops) | R2, 768cd8d |
-| Reset X | no control output X after reset | 11 outputs known (reset_x) | 768cd8d |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +13.6 / +250.2 / +319.5 ps | F4, 2588c59 |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +978.9 / +1,044.0 / +1,081.4 ps | F4, 2588c59 |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +29.8 / +16.7 / -1.4 ps (one scan input path) | F4, 2588c59 |
+| Port register skew, core_clk | 5% of the period (58.8 ps) | 48.1 ps at SS (port_skew_ps and the clocks check) | F4, 2588c59 |
+| Clock slew at TT | 60 ps | 39.7 ps | F4, 2588c59 |
+| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 284 ps and 12.8 fF | F4, 2588c59 |
+| Port buffers | every port | 0 ports meet logic directly | F4, 2588c59 |
+| Router markers | 0 | 0 | F4, 2588c59 |
+| DRC (kit deck) | no class beyond a stock block's | 0 judged, 34,925 markers in stock classes | F4, 2588c59 |
+| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F4, 2588c59 |
+| Static IR drop | 3% per rail | VDD 1.36% (9.5 mV), VSS 1.34% (9.4 mV) | F4, 2588c59 |
+| Idle power | at most 15% of the workload's cell power | 13.86% (1.39 mW against 10.02 mW) | F4 and its idle run, 2588c59 |
+| Power on the workload | | 73.8 mW, of which 63.8 mW macros (estimates) | F4, 2588c59 |
+| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F4, 2588c59 |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches; 29 of 30 and 20 of 20; 22 of 22 | F4, 2588c59 |
+| Equivalence, RTL, crossings, structure | pass | pass | F4, 2588c59 |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis, 91,992 placed | F4, 2588c59 |
+| Utilization at floorplan | 52% | 51.3% of the core fixed at freeze (pending) | F4, 2588c59 |
+| Outline | 1.4:1, die_area_um2 at most 32,400 | core 207.576 x 148.230 um, die 211.896 x 152.550 um, 32,325 um2 | F4, 2588c59 |
+| SLVT share | at most 35% of cells | 10.32% | F4, 2588c59 |
+| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 6.67%, 16.74%, 17.21% | F4, 2588c59 |
+| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | F4, 2588c59 |
+| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F4, 2588c59 |
+| Reset X | no control output X after reset | 11 outputs known (reset_x) | F4, 2588c59 |
+| Hand-off views | LEF and Liberty agree with the block | pins, layers and every setup and hold arc agree; clock-to-output at ring_out_data[1] 24.1 ps off flat timing in the SS model (pending) | F4, 2588c59 |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
-the design synthesizes to about 92,000. The filling unit alone takes about
+the design synthesizes to about 90,000. The filling unit alone takes about
 40% (see runs/s1_first_synthesis.rst). The locked limits plan 100,000 cells,
 which the design meets. Power and IR drop rest on typical-only SRAM views and
 the specification's per-macro estimates, so they are estimates.
 
 ## Closed and open
 
-Closed: the specification, the interface document and the review table
-(DR-1 to DR-16), the bit-exact reference model with its generated test
-cases, the frozen RTL, the testbench with its eleven runs, coverage in CI,
-the seven-metal platform, constraints by mode, floorplan, power grid, scan
-insertion and stitching by gate domain, the clock trees with their SRAM tree,
-global and detailed routing, the GDS, and the whole sign-off run with our own
-checks.
+Since F3, the design gained SRAM clock gates in the RTL and clock gates from
+synthesis on the enabled registers of both free clocks (runs/i1_idle_power.rst),
+a denser power grid over the bank columns (runs/r3_ir_breakdown.rst), gaps
+between stacked macros, buffers on the scan ports, slew and capacitance
+margins in the repair after global routing, a port register balance after the
+clock tree, and a post-route ECO stage that routes only the nets it touched
+(runs/e2_eco.rst). The clock gating change was reviewed on its own
+(doc/design_review.rst, CG-1 to CG-12). wrf_stuff and res_stream went back to
+forms of their Icarus rewrites that synthesize as the rtl check reads them
+(runs/r3_closure.rst).
 
-Open, each in signoff/pending with its figure and cause:
+Open, each in signoff/pending:
 
-* Slew at the slow corner on 25 pins, from routed wires longer than the
-  global route's estimate. The repair at global route needs a slew margin.
-* Three scan ports without a buffer, because the chains are stitched after
-  the ports were buffered. flow/scan_stitch.tcl is to add them.
-* Port register skew of 66 ps against 58.8 ps, from the stream unit's
-  shallow gated branch.
-* Two router markers where the stacked demand macros abut. The floorplan is
-  to leave a gap between them.
-* Static IR drop of 6.03% on VDD at the bank columns, which carry most of
-  the macro power. The grid over the columns needs more metal.
-* Idle power of 28.9% of the workload's cell power, against 15%. The free
-  trunk with its registers, the SRAM clock tree and the ring domain keep
-  toggling while the units are gated.
-
-An ECO on the routed database for the first two did not route (runs/e1_eco_attempt.rst).
-The flag and matching array sit along the north edge rather than between the
-bank columns (runs/x1_peel_region.rst). Two mutants survive (see Testing).
+* utilization_pct reads 51.3% against 52%. The outline stays fixed at RTL
+  freeze, where the frozen netlist filled 52.0%, and the synthesis gates took
+  the enable logic out of 1,246 registers since.
+* The view check finds the SS timing model's clock-to-output at
+  ring_out_data[1] 24.1 ps off flat timing, against its 15 ps tolerance.
+  write_timing_model rebuilds an output buffer's delay at a lumped load.
 
 ## Tools
 
@@ -118,24 +117,37 @@ The kit's rule deck is kept whole. Nothing of the kit is committed.
 make ci
 ```
 
-It runs the model's unit tests, checks the case files against the model, runs
-`signoff run signoff/gully_sched.toml --only lock,design,bench`, the coverage
-check and the mutants, runs the four-state reset simulation under Icarus
-(checks/reset_x.py), takes the flow through detailed placement (synthesis,
-floorplan, power grid, scan swap, global placement with chain stitching,
-repair and legalization), runs `signoff run --early` on that database, and
-holds it to the floorplan and scan targets with flow/check_floorplan.tcl,
-which fails on a missed target, an overlapping or misplaced macro and an
-unconnected supply pin. .ci/run installs what is missing and calls it.
+It runs two jobs side by side. One is the flow through global placement
+(synthesis, floorplan, power grid, scan swap, and global placement with chain
+stitching), the other a single sign-off run of the function checks,
+`signoff run signoff/gully_sched.toml --only lock,design,bench,coverage,mutants`.
+The model's unit tests, the check of the case files against the model and the
+four-state reset simulation under Icarus (checks/reset_x.py) take a third
+slot. On the globally placed database CI then runs `signoff run --early`,
+which fails on an unconstrained endpoint or a constraint that matches nothing,
+and flow/check_floorplan.tcl, which holds the design to the floorplan and scan
+targets and fails on a misplaced or overlapping macro, an unconnected supply
+pin and a broken scan chain. The check's macro keep-outs are skipped there,
+because cells leave the halos only in legalization. Repair and legalization,
+the keep-outs, the legality of the placement and every later stage are built
+and judged only by `make signoff`. CI is sized for 15 cores: the flow's 8
+threads, 6 sign-off jobs and one single-threaded step (CI_CORES,
+FLOW_THREADS). Each step prints its wall time as a `ci:` line. .ci/run
+installs what is missing and calls `make ci FLOW_THREADS=8`.
+
+On a clean clone of ff061db, CI took 1,093 s on the 15-core build machine,
+which other flow runs shared at a load of 4 to 18. The flow took 974 s, of
+which global placement was 10.4 minutes, the function checks 281 s beside it,
+and the early sign-off run and the floorplan check 91 s and 119 s after it.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make cts`, `make grt`, `make route`, `make gds`, `make bench`,
-`make coverage`, `make mutants`, `make early`, the own checks below, and
-`make signoff`, which rebuilds everything to GDS and runs the whole sign-off,
-the idle power run and every own check. It takes hours and runs outside CI.
-build/ may be a link to a folder outside the checkout. Every result is rebuilt
-from committed files, and a stage runs again only when the content of its
-inputs changes (the thread count aside).
+`make coverage`, `make mutants`, `make early`, `make picture` (the picture above),
+the own checks below, and `make signoff`, which rebuilds everything to GDS and
+runs the whole sign-off, the idle power run and every own check. It takes
+hours and runs outside CI. build/ may be a link to a folder outside the
+checkout. Every result is rebuilt from committed files, and a stage runs again
+only when the content of its inputs changes (the thread count aside).
 
 ## Own checks
 
@@ -153,6 +165,11 @@ or unreadable input, and was seen to fail once on a bad input.
 | idle_power_pct | checks/idle_power.py (in `make signoff`) | standard-cell power of the idle window over the workload's, at most 15%, from two runs of the sign-off power check (signoff/gully_sched_idle.toml) |
 | scan shift | checks/scan_shift.py (`scan-shift`) | a pattern through every chain of the final netlist comes out after the chain's length |
 | reset X | checks/reset_x.py (`reset-x`) | no control output is X or Z after reset, four-state under Icarus |
+| views | checks/views_check.py (`views-check`) | the LEF abstract and the SS and FF Liberty models against the specified pins and flat timing of the routed block |
+
+checks/idle_breakdown.py splits a power run's instance table into groups
+(clock buffers ahead of and behind the gates, the SRAM tree, the gates, free
+and gated registers by unit, logic, leakage by threshold) for the idle record.
 
 The RTL is frozen. A change to it needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -162,11 +179,21 @@ failing test, named in its commit.
 The bench (tb/gully_sched_tb.sv) is written from the specification and the
 interface document, and checks every configuration load, guard interval and
 residual beat against case files that the reference model writes
-(tests/cases/gen_cases.py). Two mutants survive: one keeps the filling unit's
-clock gate open (only power can show it), and one changes the row-update
-registers only in cycles where their loads are equal, which no port shows. The
-second is believed equivalent but its proof did not finish (an induction step
-with sby timed out after 10 minutes).
+(tests/cases/gen_cases.py). Two extra benches in signoff/gully_sched.toml run
+under coverage and mutants. One repeats the idle run with probes bound to the
+clock gate cells and the macros (tb/clock_watch.sv) and fails when a unit
+gate passes an edge in the idle window or a macro is clocked without its chip
+enable. The other runs all eleven runs with only the SRAM gates forced open
+(tb/sram_gates_open.sv), so that a macro word used a cycle late reads as
+unknown. Extra benches do not count at a release, so the filling gate's
+enable held open survives a release's mutant draw, which the design's own
+bench judges alone.
+
+The row-update mutant of wrf_stuff (its amount register loaded whatever
+s1_valid is) changes no reader of that register, which
+tests/formal/wrf_row_amount.sby proves with abc pdr in about 15 s
+(`make formal-wrf-row-amount`, also in CI). The sign-off mutant check does not
+read that proof, so it still lists the mutant as a survivor.
 
 ## Layout of the repository
 
