@@ -9,9 +9,9 @@ the chip must provide around a copy and how far the views can be trusted.
 The ports and their cycle behaviour are in the gully_sched interface document,
 and the function in the gully_sched specification.
 
-The figures below come from the routed database of run R2 and from sign-off
-run F3 on it, and each names its run. The final run will replace the database,
-and the views and these figures will be built again from it.
+The figures below come from the routed database of run R3 (a clean clone of
+commit 7f0a2f9) and from sign-off run F4 on it (commit 2588c59), and each
+names its run. The committed views are built from R3.
 
 Views
 =====
@@ -54,7 +54,7 @@ build/views.
 
 ``make views-check`` reads the views back and compares them with the
 interface, the feed points and flat timing (see Timing with the views). On
-R2 it passes.
+R3 it fails at one output of the slow model and agrees everywhere else (F4).
 
 Pins
 ====
@@ -62,7 +62,7 @@ Pins
 Every signal pin is 24 nm wide and 84 nm deep, on a pitch of 0.096 um (two
 routing tracks), and buses run in bit order from bit 0 at the lower
 coordinate. Positions are in um from the lower left corner of the block
-(R2).
+(R3).
 
 .. list-table::
    :header-rows: 1
@@ -113,38 +113,60 @@ Clocks
 ``core_clk`` runs at 850 MHz (1,176 ps) and ``ring_clk`` at 100 MHz, with no
 phase relation between them. In scan shift both run at 100 MHz. Each has its
 own tree inside the block, from its pin, and the chip must bring each clock
-to its pin with a sharp edge. The mean insertion delay at the port registers,
-from the pin to the registers' clock pins, is:
+to its pin with a sharp edge. The mean insertion delay, from the pin to the
+registers' clock pins, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Registers
      - SS
      - TT
      - FF
    * - ``core_clk``
-     - 412 ps
-     - 299 ps
-     - 236 ps
+     - all (F4)
+     - 453 ps
+     - 332 ps
+     - 265 ps
+   * - ``core_clk``
+     - port registers (R3)
+     - 417 ps
+     - 301 ps
+     - 238 ps
    * - ``ring_clk``
-     - 140 ps
-     - 101 ps
-     - 78 ps
+     - all (F4)
+     - 207 ps
+     - 147 ps
+     - 113 ps
+   * - ``ring_clk``
+     - port registers (R3)
+     - 204 ps
+     - 145 ps
+     - 113 ps
 
-These are sign-off run F3's figures, with the 5% derates. The timing models
-give the spread of the whole tree without derates as clock tree path arcs
-(R2): the rising edge of ``core_clk`` reaches its sinks between 240 and
-396 ps at SS and between 154 and 259 ps at FF, and that of ``ring_clk``
-between 95 and 109 ps at SS.
+Each arrival is taken midway between the early and the late one, with the 5%
+derates. The mean over all registers of a clock is the reference of the port
+budgets (see Port timing). On ``core_clk`` the port registers lie between 404.6
+and 500.5 ps at SS (R3), and the one farthest from the mean is 48.1 ps off it
+(F4), within the limit of 5% of the period (58.8 ps). The timing models give
+the spread of the whole tree without derates as clock tree path arcs (R3): the
+rising edge of ``core_clk`` reaches its sinks between 244 and 463 ps at SS and
+between 150 and 303 ps at FF, and that of ``ring_clk`` between 135 and 165 ps
+at SS.
+
+Inside the block each SRAM is clocked through a clock gate on its chip
+enable, and synthesis adds 23 clock gates on registers that share an enable,
+17 on ``core_clk`` and 6 on ``ring_clk`` (R3). They are open in scan test
+(see Scan).
 
 Port timing
 ===========
 
 The outside delays that the block's constraints assume are counted from the
-mean clock arrival at the port registers, so the chip must meet them against
-the insertion delays above, not against the clock pin. Every port is
-registered next to its pin.
+mean clock arrival at the block's registers, so the chip must meet them
+against the mean insertion delays above (all registers), not against the
+clock pin. Every port is registered next to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +257,10 @@ in, and a word may come in every cycle. A read or write whose node field
 (bits 45:40) equals ``ring_node_id`` is answered in place, and every other
 word passes unchanged.
 
-``ring_node_id`` is strapped on the chip, to a value of its own for each
-copy, and must not change while the ring runs. It is constrained like a ring input with 4 ns, so tie cells next
-to the south pins serve. Register NODE_ID (0x18) reads the strap back, which
-is the quickest way to check the hook-up.
+``ring_node_id`` is strapped on the chip, to a value of its own for each copy,
+and must not change while the ring runs. It is constrained like a ring input
+with 4 ns, so tie cells next to the south pins serve. Register NODE_ID (0x18)
+reads the strap back, which is the quickest way to check the hook-up.
 
 Software programs a copy by writing FRAME_SLOTS, MAX_CONFIGS, MIN_MATCH,
 FLOOR_LOG2, GUARD_SLOTS and SLOT_CYCLES, then writing CTRL with COMMIT and
@@ -269,20 +291,24 @@ Power
 =====
 
 The block has VDD and VSS pins on its M7 straps, 0.544 um wide from
-y = 2.151 to 150.399. VDD straps stand at x = 7.16 + 20 i (11 straps) and VSS
-straps 10 um east of them (10 straps). The chip's grid must feed each rail at
-the points of a 20 um square lattice on those straps, VDD at
-(7.16 + 20 i, 7.16 + 20 j) and VSS at (17.16 + 20 i, 17.16 + 20 j) um, 88 VDD
-and 70 VSS points in all, with vias from M8 onto M7. The points are the ones
-that sign-off feeds, and the view check finds every one of them on a pin
-shape of its rail (R2).
+y = 2.151 to 150.399, with three straps of each rail in every 20 um. The VDD
+straps stand on the feed columns at x = 7.16 + 20 i and 2 and 4 um east of
+them, and the VSS straps 10 um east of the feed columns (x = 17.16 + 20 i)
+and 2 and 4 um west of that. That makes 32 VDD straps, since the easternmost
+column has room for two, and 30 VSS straps. Below them M6 carries a VDD and
+a VSS strap every 3.84 um (R3).
+
+The chip's grid must feed each rail at the points of a 20 um square lattice
+on the feed columns, VDD at (7.16 + 20 i, 7.16 + 20 j) and VSS at
+(17.16 + 20 i, 17.16 + 20 j) um, 88 VDD and 70 VSS points in all, with vias
+from M8 onto M7. The points are the ones that sign-off feeds, and the view
+check finds every one of them on a pin shape of its rail (R3, F4).
 
 The specification allows the block 3% of the supply (21 mV of 0.7 V) of
 static drop per rail, counted from these feed points, and the chip's own grid
-drop comes on top of it. The block does not meet it yet: sign-off run F3
-reads 6.03% (42.2 mV) on VDD at bank 0 and 3.40% (23.8 mV) on VSS, on the
-workload's 118.9 mW. Until the grid over the bank columns is reinforced, the
-chip must budget about twice the block's share for VDD.
+drop comes on top of it. Sign-off run F4 reads 1.36% (9.5 mV) on VDD and
+1.34% (9.4 mV) on VSS, both in the western bank column, on the workload's
+73.8 mW, so the block meets it on both rails.
 
 Scan
 ====
@@ -296,7 +322,7 @@ crosses clocks.
 
    * - Chain
      - Clock
-     - Flops (R2)
+     - Flops (R3)
    * - 0, 1, 2, 4, 5
      - ``core_clk``
      - 1,563
@@ -317,7 +343,9 @@ A shift works as follows:
 #. Hold ``core_rst_n`` and ``ring_rst_n`` high (released). In ``test_mode``
    the internal resets follow the pins, and the shift-mode timing assumes
    they stay released.
-#. Set ``test_mode`` and ``scan_en`` to 1. Every clock gate is then open.
+#. Set ``test_mode`` and ``scan_en`` to 1. Every clock gate is then open,
+   the SRAM gates too, so a shift clocks every macro and leaves the SRAM
+   contents undefined.
 #. Run both clocks at 100 MHz at most. The shift constraints give the
    tester 4 ns of each cycle on every scan port.
 #. Clock each chain for its length. The output of chain k follows the last
@@ -333,19 +361,22 @@ Timing with the views
 The timing models come from write_timing_model, which leaves out the
 block's derates, its clock uncertainty and the port loads. Against flat
 timing under those same conditions, their setup and hold agree within
-0.002 ps at every input, and their clock-to-output tables at 5 fF lie within
--13.2 to +14.1 ps at SS and -7.0 to +6.4 ps at FF (R2, view check). The
-spread at the outputs is the tool's, which rebuilds the output buffer's delay
-from its table at a lumped load.
+0.003 ps at every input, and their clock-to-output tables at 5 fF lie within
+-24.1 to +14.0 ps at SS and -11.0 to +6.4 ps at FF (R3, view check of F4).
+The spread at the outputs is the tool's, which rebuilds the output buffer's
+delay from its table at a lumped load. At ``ring_out_data[1]`` (rising) the
+SS model is 24.1 ps faster than flat timing, which is over the check's 15 ps
+tolerance, so the view check fails there.
 
 The models are therefore nominal. With the block's 5% derates and the
-uncertainty, flat timing reads setup at an input up to 75.8 ps tighter at SS
-and 55.9 ps at FF, and hold up to 44.7 ps at SS and 28.8 ps at FF (R2, view
-check). Of that, 35 ps and 8 ps are the uncertainty, which the chip applies
-itself. The rest (up to about 41 ps of setup and 37 ps of hold at SS) is the
-block's own variation, which the models cannot carry. The chip can plan with
-the views, but must sign off in flat timing with the netlist and parasitics
-of each copy, where hold inside the block reads a few ps worse than alone.
+uncertainty, flat timing reads setup at an input up to 66.5 ps tighter at SS
+and 53.5 ps at FF, and hold up to 39.2 ps at SS and 26.4 ps at FF (R3, view
+check of F4). Of that, 35 ps and 8 ps are the uncertainty, which the chip
+applies itself. The rest (up to about 32 ps of setup and 31 ps of hold at
+SS) is the block's own variation, which the models cannot carry. The chip can
+plan with the views, but must sign off in flat timing with the netlist and
+parasitics of each copy, where hold inside the block reads a few ps worse
+than alone.
 The block keeps 15 ps of hold margin in its flow for that reason.
 
 Some views rest on estimates:
@@ -354,22 +385,31 @@ Some views rest on estimates:
   10% early and late, and the flat netlist carries that, but the models do
   not.
 * The macros' power is the specification's fixed estimate per macro (2 mW for
-  each 64 x 21, 4 mW for each 256 x 32 and 8 mW for the 64 x 256 store), which
-  is 106.8 of the 118.9 mW on the workload (F3). The IR drop above rests on it.
+  each 64 x 21, 4 mW for each 256 x 32 and 8 mW for the 64 x 256 store) plus
+  what their Liberty files give. It is 63.8 of the 73.8 mW on the workload
+  (F4), and the IR drop above rests on it. Each SRAM is clocked through a gate
+  on its chip enable, so a macro draws its Liberty clock power only in cycles
+  with its chip enable high.
 * The models are for func mode only. Shift is timed at the block, and its
   constraints are in the shift SDC.
 
 Open
 ====
 
-These items are open on R2 and stand in the block's pending list:
+These items are open on R3 and stand in the block's pending list:
 
-* static IR drop of 6.03% on VDD and 3.40% on VSS, against 3% (F3)
-* port register skew on ``core_clk`` of 66.1 ps against 58.8 ps at SS (F3)
-* slew at SS on 25 pins, worst 358 ps against 320 ps (F3)
-* ``scan_in[6]``, ``scan_out[0]`` and ``scan_out[2]`` without a port buffer
-* two router markers on M4 where the stacked demand macros abut (F3)
-* idle power of 28.9% of the workload's cell power, against 15% (F2)
+* the view check, where the SS model's clock-to-output at
+  ``ring_out_data[1]`` is 24.1 ps off flat timing against the check's 15 ps,
+  while every setup and hold arc agrees within 0.003 ps (F4)
+* utilization at floorplan of 51.3% against 52%, in the core that stays fixed
+  from RTL freeze (R3)
 
-The views of R2 are not the final ones. They are built again from the final
-run, and the figures here follow.
+F4 also had one hold miss at FF, -1.4 ps from ``scan_in[2]`` to the SI pin of
+a scan flop. A post-route ECO stage with a 15 ps hold margin addresses it in a
+later run, and the final figures of that run will be in the README (Targets
+and results). Everything that was open on R2 is met in F4: IR drop, port
+register skew, slew at SS, port buffers, router markers and idle power.
+
+Sign-off compares the committed views with a fresh build, so the views of R3
+are replaced when a later run changes the routed block, and the figures here
+follow.

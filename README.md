@@ -143,8 +143,11 @@ and the early sign-off run and the floorplan check 91 s and 119 s after it.
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make cts`, `make grt`, `make route`, `make gds`, `make bench`,
 `make coverage`, `make mutants`, `make early`, `make picture` (the picture above),
-the own checks below, and `make signoff`, which rebuilds everything to GDS and
-runs the whole sign-off, the idle power run and every own check. It takes
+`make eco` (the post-route ECO stage, flow/eco.tcl, which writes the variant
+eco), `make views` with `make views-check` (the hand-off views), the own checks
+below, and `make signoff`, which rebuilds everything to GDS, runs the ECO stage
+and the views, and then the whole sign-off, the idle power run and every own
+check on the ECO's database. It takes
 hours and runs outside CI. build/ may be a link to a folder outside the
 checkout. Every result is rebuilt from committed files, and a stage runs again
 only when the content of its inputs changes (the thread count aside).
