@@ -226,4 +226,29 @@ took 43 mW of macro clock power off the workload.
 The hold miss is one scan input path whose flow-side hold read +2.8 ps or
 more. The ECO stage, run on F4's database with its first margin of 5 ps,
 found nothing to repair (its own hold read at least +6.2 ps), so its margin
-went to 15 ps (38dd470) and make signoff now runs it (r3_eco in runs.rst).
+went to 15 ps (38dd470), and make signoff ran it first (run E3).
+
+E3: the ECO stage on R3
+=======================
+
+With the 15 ps margin the stage added 305 hold buffers and touched 609 nets,
+and 723 untouched nets lay over the new or moved cells, so 1,332 nets were
+to be routed again. The detailed router stopped twice on a pin without
+access (net9978, then net9992), and the stage's retries routed those nets
+too. The third run went from 6,917 to 286 markers and then stopped again:
+
+.. code-block:: text
+
+   eco: 1334 nets to route
+   [INFO DRT-0199]   Number of violations = 6917.
+   [INFO DRT-0199]   Number of violations = 286.
+   [ERROR DRT-1231] Pin u_wrf_stuff.column_factor\[11\]\[11\]$_DFFE_PP_/SI does not have access point
+   [ERROR DRT-1231] Pin u_sched_store.buffer_data\[112\]$_DFFE_PP_/D does not have access point
+
+That was the stage's last retry, so make signoff stopped before the sign-off
+run. The ECO stage went back out of make signoff (make eco still runs it),
+and the final database stays R3's own. The hold miss of F4 stands in
+signoff/pending after three attempts (the flow's own repair with its 15 ps
+margin, the ECO at 5 ps and the ECO at 15 ps). A fourth attempt would give
+the hold buffers room away from the routed M2 of their neighbours, or route
+every wire of the touched region again with its guides; neither was tried.

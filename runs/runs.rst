@@ -281,6 +281,16 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0
      - 16,442
      - r3_closure.rst, i1_idle_power.rst
+   * - E3
+     - 38dd470
+     - post-route ECO on R3, stopped
+     -
+     -
+     -
+     -
+     - 286 (router, pass 2 of the third try)
+     -
+     - r3_closure.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -26,17 +26,25 @@ in every 20 um).
 ## Status
 
 Release 1.0 is not signed off. Run R3 took the RTL through every stage to a
-routed GDS from a clean clone, by make alone, and the post-route ECO stage and
-the whole sign-off run followed in `make signoff` (run F5, below). F5 is not
-SIGNOFF PASS, and two of our own checks are open; signoff/pending lists them
-with their figures and causes. Everything else that F3 left open is met:
-slew, port buffers, port register skew, router markers, IR drop and idle
-power.
+routed GDS from a clean clone of 7f0a2f9, by make alone, and the whole
+sign-off run F4 followed from `make signoff` in that clone at 2588c59 (the
+R3 views committed, no flow input changed). F4 ended SIGNOFF FAIL. Its only
+design miss is hold at FF, -1.4 ps on one scan input path (scan_in[2] to a
+scan flop of wrf_stuff), and its other failures were pending rows whose items
+now pass. Two of our own checks fail, utilization_pct and the view check.
+These three items stand in signoff/pending with their figures and causes, so
+that the list matches F4. Everything else that F3 left open is met: slew,
+port buffers, port register skew, router markers, IR drop and idle power.
+
+The post-route ECO stage converged on R2 (runs/e2_eco.rst) but stopped on
+R3's hold repair, three times on pins without access (run E3 in
+runs/r3_closure.rst), so it is not part of `make signoff`. A whole sign-off
+run with the updated pending list was not run.
 
 ## Targets and results
 
-F4 is the first sign-off run on R3 (clean clone of 7f0a2f9, run from
-2588c59), before the ECO stage joined `make signoff`.
+All figures are from sign-off run F4 on run R3 (clean clone of 7f0a2f9,
+`make signoff` at 2588c59), recorded in runs/signoff.csv.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -87,6 +95,10 @@ forms of their Icarus rewrites that synthesize as the rtl check reads them
 (runs/r3_closure.rst).
 
 Open, each in signoff/pending:
+
+* Hold at FF, -1.4 ps on scan_in[2] to u_wrf_stuff.column_total[16] SI in
+  func and shift, where the flow's own timing reads at least +2.8 ps. The
+  ECO stage's hold repair did not route on R3 (run E3).
 
 * utilization_pct reads 51.3% against 52%. The outline stays fixed at RTL
   freeze, where the frozen netlist filled 52.0%, and the synthesis gates took
@@ -145,9 +157,8 @@ Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make coverage`, `make mutants`, `make early`, `make picture` (the picture above),
 `make eco` (the post-route ECO stage, flow/eco.tcl, which writes the variant
 eco), `make views` with `make views-check` (the hand-off views), the own checks
-below, and `make signoff`, which rebuilds everything to GDS, runs the ECO stage
-and the views, and then the whole sign-off, the idle power run and every own
-check on the ECO's database. It takes
+below, and `make signoff`, which rebuilds everything to GDS, builds the views,
+and runs the whole sign-off, the idle power run and every own check. It takes
 hours and runs outside CI. build/ may be a link to a folder outside the
 checkout. Every result is rebuilt from committed files, and a stage runs again
 only when the content of its inputs changes (the thread count aside).
