@@ -404,10 +404,11 @@ These items are open on R3 and stand in the block's pending list:
 * utilization at floorplan of 51.3% against 52%, in the core that stays fixed
   from RTL freeze (R3)
 
-F4 also had one hold miss at FF, -1.4 ps from ``scan_in[2]`` to the SI pin of
-a scan flop. A post-route ECO stage with a 15 ps hold margin addresses it in a
-later run, and the final figures of that run will be in the README (Targets
-and results). Everything that was open on R2 is met in F4: IR drop, port
+F4 also has one hold miss at FF, -1.4 ps from ``scan_in[2]`` to the SI pin of
+a scan flop, which stands in the pending list. The post-route ECO stage that
+was to repair it stopped on pins without access in its routing (run E3), so
+the views are of R3 as routed. A chip that drives ``scan_in[2]`` through at
+least one buffer's delay of its own meets that hold. Everything that was open on R2 is met in F4: IR drop, port
 register skew, slew at SS, port buffers, router markers and idle power.
 
 Sign-off compares the committed views with a fresh build, so the views of R3
