@@ -6,12 +6,16 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/gully_sched/$(ECO_VARIANT)
 
 # Margins below the slow corner's slew and capacitance limits (percent) and
-# above zero hold slack at the fast corner (ps). The hold margin covers the
-# gap to sign-off's hold, which read -1.4 ps on R3's scan_in[2] path where
-# this stage read at least +6.2 ps.
+# above zero hold slack at the fast corner (ps). Hold endpoints come from a
+# session that times them as sign-off does (flow/eco_hold_targets.tcl),
+# and each gets one BUFx2 at the slowest threshold for every 10 ps it lacks
+# (11.2 ps each at FF on R3's scan port paths).
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
-ECO_HOLD_MARGIN = 15
+ECO_HOLD_MARGIN = 5
+ECO_HOLD_STEP = 10
+ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+ECO_HOLD_TARGETS = $(abspath $(ECO_RESULTS))/6_0_eco_hold.txt
 
 # Routing ends after the router's fifth pass. The passes after it only
 # work the stubborn tiles again, at 33 GB and 9 minutes each, over
@@ -20,7 +24,10 @@ ECO_ROUTE_ITERATIONS = 4
 
 ECO_ENV = ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_TARGETS=$(ECO_HOLD_TARGETS) \
   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+ECO_HOLD_ENV = ECO_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+  ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TARGETS=$(ECO_HOLD_TARGETS)
 
 # The router can stop on a pin without access (DRT-1231). The stage then
 # lists that pin's net and leaves a .retry file, and the next run routes the
@@ -35,8 +42,11 @@ eco_run = $(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/fl
 # 6_1_fill.odb.
 eco: gds
 	$(FLOW_STAGE) eco $(FLOW_STAMPS) $(ECO_RESULTS)/6_final.gds \
-	  $(FLOW_STAMPS)/gds $(FLOW_SETTINGS) flow/eco.tcl flow/eco.mk -- \
-	  sh -c "rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_ACCESS) $(ECO_RETRY) && \
+	  $(FLOW_STAMPS)/gds $(FLOW_SETTINGS) flow/eco.tcl flow/eco_hold_targets.tcl flow/eco.mk -- \
+	  sh -c "rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_ACCESS) $(ECO_RETRY) $(ECO_HOLD_TARGETS) && \
+	    mkdir -p $(ECO_RESULTS) && \
+	    $(ECO_HOLD_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_hold_targets.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_hold run && \
 	    { $(call eco_run,6_0_eco) || \
 	      { test -f $(ECO_RETRY) && $(call eco_run,6_0_eco_2); } || \
 	      { test -f $(ECO_RETRY) && $(call eco_run,6_0_eco_3); }; } && \

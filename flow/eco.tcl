@@ -131,7 +131,29 @@ puts "eco: [llength $buffered] ports buffered: $buffered"
 # routed only afterwards, hence the margins.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Hold endpoints as sign-off times them (flow/eco_hold_targets.tcl)
+# This session has both corners loaded, which moves the ports' reference
+# register, so repair_timing -hold here would work from the wrong slacks.
+# Each listed endpoint gets a chain of hold buffers ahead of its pin, one
+# for every ECO_HOLD_STEP ps that it lacks of the margin.
+set channel [open $::env(ECO_HOLD_TARGETS)]
+set targets [split [string trim [read $channel]] \n]
+close $channel
+set hold_buffers 0
+foreach line $targets {
+  if {$line eq ""} continue
+  lassign $line pin_name slack
+  set pin [get_pins $pin_name]
+  set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $::env(ECO_HOLD_STEP)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
+    incr hold_buffers
+  }
+  puts "eco: $pin_name at $slack ps gets $count hold buffers"
+}
+puts "eco: $hold_buffers hold buffers ahead of [llength $targets] endpoints"
 slew_report "after repair, with unrouted nets"
 
 # Legalization of new and resized cells
@@ -233,7 +255,7 @@ foreach net [$block getNets] {
     lappend covered [$net getName]
   }
 }
-puts "eco: [llength $covered] untouched nets over $moved new or moved cells are routed again: $covered"
+puts "eco: [llength $covered] untouched nets over $moved new or moved cells are routed again"
 
 set access_file $::env(RESULTS_DIR)/6_0_eco_access.txt
 set retry_file $::env(RESULTS_DIR)/6_0_eco.retry

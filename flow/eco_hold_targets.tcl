@@ -1,0 +1,54 @@
+# Hold endpoints of the routed block at the fast corner, timed as sign-off
+# times them: one corner loaded and the constraints read afresh. The port
+# budgets take the register nearest the mean clock arrival as their
+# reference, and with both corners loaded that register is chosen over
+# both, so such a session read the ports' hold up to 8 ps off sign-off's
+# (R3: +6.2 ps where sign-off read -1.4 ps on the same path).
+#
+# Only func mode is timed. With scan_en held at 1, OpenSTA passes no edge
+# through the clock gates' test enable, so a shift session here leaves the
+# gated registers unclocked and picks another reference register (R3:
+# -12.3 ps on scan_in[5], where sign-off read +2.8 ps in both modes).
+# Sign-off's fast-corner hold paths on R3 were the same in func and shift,
+# since the scan inputs keep their hold checks with scan_en at 0.
+
+foreach name {ECO_ODB ECO_SPEF ECO_SDC ECO_HOLD_MARGIN ECO_TARGETS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco_hold_targets: $name is not set"
+  }
+}
+if {[info exists ::env(ECO_LIBS)]} {
+  set libs $::env(ECO_LIBS)
+} else {
+  set libs $::env(FAST_LIB_FILES)
+}
+
+suppress_message STA 1212
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(ECO_ODB)
+read_spef $::env(ECO_SPEF)
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# The margin is in the library's unit (ps), the paths' slacks in seconds.
+set paths [sta::find_timing_paths -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]
+set channel [open $::env(ECO_TARGETS) w]
+set count 0
+foreach path $paths {
+  set pin [$path pin]
+  if {[$pin is_top_level_port]} {
+    # An output port's hold belongs to the budget outside; none is below
+    # the margin on R3, and the stage buffers only register inputs.
+    error "eco_hold_targets: output port [get_full_name $pin] is below the hold margin"
+  }
+  puts $channel [format "%s %.2f" [get_full_name $pin] [expr {[$path slack] * 1e12}]]
+  incr count
+}
+close $channel
+puts [format "eco_hold_targets: %d endpoints below %s ps at the fast corner, worst hold %.2f ps" \
+  $count $::env(ECO_HOLD_MARGIN) [expr {[sta::worst_slack_cmd min] * 1e12}]]
