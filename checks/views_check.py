@@ -18,9 +18,9 @@ GDS_ABOVE_M7 = {75, 80, 85, 90, 95}
 # parasitics, so anything above rounding is an error.
 CHECK_TOLERANCE_PS = 1.0
 
-# Its clock-to-output tables rebuild the output buffer's delay from the NLDM
-# table at a lumped load, where flat timing reduces the routed net, so those
-# agree only to about a buffer's load step.
+# Its clock-to-output tables add a top's load at the output buffer as a
+# lumped capacitance, where flat timing puts it at the far end of the routed
+# wire, so those agree only to about the wire's resistance times that load.
 OUTPUT_TOLERANCE_PS = 15.0
 
 failures = []
@@ -302,8 +302,9 @@ puts "SCRIPT DONE"
 
 
 def lib_constraints(path):
-    """{(port, timing_type, clock): {table: (axis, values)}} from the model's pin groups."""
+    """{(port, timing_type, clock): {table: (axis, values)}} and {output: capacitance} from the model's pin groups."""
     found = {}
+    capacitances = {}
     stack = []
     for line in Path(path).read_text().splitlines():
         text = line.strip()
@@ -314,7 +315,9 @@ def lib_constraints(path):
             stack.append((group.group(1), group.group(2), {}))
             continue
         if text.startswith("}"):
-            name, _, attributes = stack.pop()
+            name, group_name, attributes = stack.pop()
+            if name == "pin" and attributes.get("direction") == "output" and "capacitance" in attributes:
+                capacitances[group_name] = float(attributes["capacitance"])
             if name == "timing":
                 pin = next((entry for entry in reversed(stack) if entry[0] == "pin"), None)
                 if pin and "related_pin" in attributes and "timing_type" in attributes:
@@ -331,7 +334,7 @@ def lib_constraints(path):
         table = re.match(r'(index_1|values)\s*\(\s*"([^"]*)"\s*\)', text)
         if table:
             stack[-1][2][table.group(1)] = [float(value) for value in table.group(2).split(",")]
-    return found
+    return found, capacitances
 
 
 def at_load(table, load):
@@ -407,6 +410,9 @@ set ::SIGNOFF_MODE func
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
 
+# Top's load on the outputs
+set_load {load} [all_outputs]
+
 proc report_ports {{tag}} {{
   foreach {{port clock kind}} {{{ports}}} {{
     set pin [get_ports $port]
@@ -426,8 +432,8 @@ proc report_ports {{tag}} {{
   }}
 }}
 
-# The model leaves out derates, uncertainty and the port loads, and those
-# are reported once as they are and once without.
+# The model leaves out derates and uncertainty, and those are reported once
+# as they are and once without.
 report_ports signoff
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
@@ -444,10 +450,11 @@ def check_flat(args, corner, libs, spef, constraints, budgets, hold_free, out):
     for port, (kind, clock) in sorted(budgets.items()):
         ports += [port, clock, kind]
     script = FLAT_TIMING.format(libs=tcl_list(libs.split()), netlist=args.netlist, spef=spef,
-                                sdc=args.model_sdc, ports=" ".join(ports))
+                                sdc=args.model_sdc, load=args.load, ports=" ".join(ports))
     text = run_tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit"], script, out / f"flat_{corner}.log")
     if text is None or constraints is None:
         return
+    constraints, capacitances = constraints
 
     flat = {}
     for line in text.splitlines():
@@ -497,10 +504,17 @@ def check_flat(args, corner, libs, spef, constraints, budgets, hold_free, out):
             if not lib:
                 fail(f"{corner}: no clock-to-output arc for {port} in the model")
                 continue
+            if port not in capacitances:
+                fail(f"{corner}: no capacitance on output {port} in the model")
+                continue
+            # The tables run over the whole net's capacitance. The pin's own
+            # capacitance is the block's wire to the port, and a top adds
+            # its load to it, so the model is read at the sum.
+            total_load = capacitances[port] + args.load
             for edge, slack in (("cell_rise", max_rise), ("cell_fall", max_fall)):
                 if edge not in lib or slack is None:
                     continue
-                signed = at_load(lib[edge], args.load) - (period - slack)
+                signed = at_load(lib[edge], total_load) - (period - slack)
                 difference = abs(signed)
                 output_range = [signed if output_range[0] is None else min(output_range[0], signed),
                                 signed if output_range[1] is None else max(output_range[1], signed)]
@@ -579,6 +593,13 @@ def main():
         check_gds(args)
         budgets, hold_free = budget_clocks(args.func_sdc)
         budgets = {port: value for port, value in budgets.items() if port in ports}
+
+        # A port load in the model's constraints would be in its arrivals
+        # and again in a top's load. Flat timing sets the load itself.
+        held = re.findall(r"^\s*(set_load|set_driving_cell)\b", Path(args.model_sdc).read_text(), re.M)
+        if held:
+            fail(f"the model's constraints keep {', '.join(sorted(set(held)))}")
+
         for corner, lib, libs, spef in (("SS", args.slow_lib, args.slow_libs, args.spef_slow),
                                         ("FF", args.fast_lib, args.fast_libs, args.spef_fast)):
             constraints = check_lib(args, corner, lib, ports, budgets, hold_free, out)

@@ -52,11 +52,14 @@ $(VIEWS_OUT)/gully_sched_ff.spef: $(VIEWS_OUT)/gully_sched_ss.spef
 
 # Timing models
 # write_timing_model counts a port's driving cell into every arc, the clock
-# port's too, so the models are written from the constraints without it.
+# port's too. It also tabulates clock-to-output with the port's set_load
+# already on the wire, and a top adds its own load again, so the models are
+# written from the constraints without either line.
 $(VIEWS_OUT)/model/gully_sched.sdc: constraints/gully_sched.sdc
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "views: expected one set_driving_cell line in $<"; exit 1; }
-	grep -v '^set_driving_cell' $< > $@
+	@test "$$(grep -c '^set_load' $<)" = 1 || { echo "views: expected one set_load line in $<"; exit 1; }
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
 $(VIEWS_OUT)/gully_sched_ss.lib: $(VIEWS_OUT)/gully_sched_ss.spef $(VIEWS_OUT)/model/gully_sched.sdc flow/views/timing_model.tcl
 	VIEWS_LIBS="$(VIEWS_SLOW_LIBS)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< \
