@@ -17,15 +17,21 @@ ECO_HOLD_STEP = 10
 ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 ECO_HOLD_TARGETS = $(abspath $(ECO_RESULTS))/6_0_eco_hold.txt
 
-# Routing ends after the router's fifth pass. The passes after it only
-# work the stubborn tiles again, at 33 GB and 9 minutes each, over
-# markers that they never cleared on R2's database.
-ECO_ROUTE_ITERATIONS = 4
+# Nets routed again: touched (the edited nets and those over new cells) or
+# all (every net, from the global route's guides). A route of the touched
+# nets alone stopped on pins without access far from the edits on R3's
+# database (DRT-1231, runs E3 and E4), so every net is routed again, with
+# the flow's own limit on the router's passes. With touched nets only,
+# routing ended after the fifth pass, because the passes after it worked
+# the stubborn tiles again at 33 GB and 9 minutes each on R2's database,
+# over markers that they never cleared.
+ECO_ROUTE = all
+ECO_ROUTE_ITERATIONS = 64
 
 ECO_ENV = ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_TARGETS=$(ECO_HOLD_TARGETS) \
-  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+  ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 ECO_HOLD_ENV = ECO_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
   ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TARGETS=$(ECO_HOLD_TARGETS)
 

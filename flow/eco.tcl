@@ -274,6 +274,23 @@ foreach name $access_nets {
   puts "eco: $name is routed again for its pin access"
 }
 
+# Every net routed again
+# On R3's database the router stopped on a pin without access of a net far
+# from any edit, and on another one each time the last was routed again
+# (DRT-1231, runs E3 and E4). With ECO_ROUTE set to all, every net loses
+# its wires and keeps the global route's guides, so the detailed route
+# starts as the flow's own did.
+if {$::env(ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: every net is routed again, [dict size $touched] nets"
+} elseif {$::env(ECO_ROUTE) ne "touched"} {
+  error "eco: ECO_ROUTE is all or touched, not $::env(ECO_ROUTE)"
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
