@@ -10,9 +10,8 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-# The final database. make eco writes an ECO variant (flow/eco.mk), which
-# is not in make signoff while its routing can stop on a pin without access.
-FINAL_RESULTS = $(FLOW_RESULTS)
+# The final database is the post-route ECO's (flow/eco.mk).
+FINAL_RESULTS = $(ECO_RESULTS)
 VIEWS_RESULTS = $(FINAL_RESULTS)
 include flow/views.mk
 
@@ -96,7 +95,7 @@ check-place: ci-flow
 IDLE_CONFIG := signoff/gully_sched_idle.toml
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/gully_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gully_sched/base/6_final.odb"
-gds = "build/flow/results/asap7/gully_sched/base/6_final.gds"
+odb = "build/flow/results/asap7/gully_sched/eco/6_final.odb"
+gds = "build/flow/results/asap7/gully_sched/eco/6_final.gds"
 
 # The seven-metal stack, derived by flow/make_platform.py ('make platform')
 [platform]
