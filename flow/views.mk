@@ -55,7 +55,7 @@ $(VIEWS_OUT)/gully_sched_ff.spef: $(VIEWS_OUT)/gully_sched_ss.spef
 # port's too. It also tabulates clock-to-output with the port's set_load
 # already on the wire, and a top adds its own load again, so the models are
 # written from the constraints without either line.
-$(VIEWS_OUT)/model/gully_sched.sdc: constraints/gully_sched.sdc
+$(VIEWS_OUT)/model/gully_sched.sdc: constraints/gully_sched.sdc flow/views.mk
 	@mkdir -p $(@D)
 	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "views: expected one set_driving_cell line in $<"; exit 1; }
 	@test "$$(grep -c '^set_load' $<)" = 1 || { echo "views: expected one set_load line in $<"; exit 1; }
