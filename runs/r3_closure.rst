@@ -252,3 +252,8 @@ signoff/pending after three attempts (the flow's own repair with its 15 ps
 margin, the ECO at 5 ps and the ECO at 15 ps). A fourth attempt would give
 the hold buffers room away from the routed M2 of their neighbours, or route
 every wire of the touched region again with its guides; neither was tried.
+
+The fourth attempt found the cause of the gap between the stage's hold and
+sign-off's, timed the endpoints as sign-off does, and routed every net again
+(E4 and E5, e4_eco.rst). Sign-off runs F5 and F6 then passed with hold at FF
++5.6 ps (f6_signoff.rst).
