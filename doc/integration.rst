@@ -9,9 +9,13 @@ the chip must provide around a copy and how far the views can be trusted.
 The ports and their cycle behaviour are in the gully_sched interface document,
 and the function in the gully_sched specification.
 
-The figures below come from the routed database of run R3 (a clean clone of
-commit 7f0a2f9) and from sign-off run F4 on it (commit 2588c59), and each
-names its run. The committed views are built from R3.
+The block as delivered is the one that sign-off run F7 built and signed off
+with ``make signoff`` in a fresh clone of commit ebd8c5a. Its routed block
+equals run R3 and its post-route ECO equals run E5 (the same netlists), and
+the committed views, built from run R4 of the same design, equal F7's. The
+ECO adds two hold buffers to R3 and routes every net again. Figures that
+were measured before the ECO name R3 or its sign-off run F4; the others name
+F7.
 
 Views
 =====
@@ -54,7 +58,7 @@ build/views.
 
 ``make views-check`` reads the views back and compares them with the
 interface, the feed points and flat timing (see Timing with the views). On
-R3 it fails at one output of the slow model and agrees everywhere else (F4).
+F7's block it passes (F7).
 
 Pins
 ====
@@ -148,8 +152,8 @@ registers' clock pins, is:
 Each arrival is taken midway between the early and the late one, with the 5%
 derates. The mean over all registers of a clock is the reference of the port
 budgets (see Port timing). On ``core_clk`` the port registers lie between 404.6
-and 500.5 ps at SS (R3), and the one farthest from the mean is 48.1 ps off it
-(F4), within the limit of 5% of the period (58.8 ps). The timing models give
+and 500.5 ps at SS (R3), and the one farthest from the mean is 48.0 ps off it
+(F7), within the limit of 5% of the period (58.8 ps). The timing models give
 the spread of the whole tree without derates as clock tree path arcs (R3): the
 rising edge of ``core_clk`` reaches its sinks between 244 and 463 ps at SS and
 between 150 and 303 ps at FF, and that of ``ring_clk`` between 135 and 165 ps
@@ -302,11 +306,11 @@ The chip's grid must feed each rail at the points of a 20 um square lattice
 on the feed columns, VDD at (7.16 + 20 i, 7.16 + 20 j) and VSS at
 (17.16 + 20 i, 17.16 + 20 j) um, 88 VDD and 70 VSS points in all, with vias
 from M8 onto M7. The points are the ones that sign-off feeds, and the view
-check finds every one of them on a pin shape of its rail (R3, F4).
+check finds every one of them on a pin shape of its rail (F7).
 
 The specification allows the block 3% of the supply (21 mV of 0.7 V) of
 static drop per rail, counted from these feed points, and the chip's own grid
-drop comes on top of it. Sign-off run F4 reads 1.36% (9.5 mV) on VDD and
+drop comes on top of it. Sign-off run F7 reads 1.36% (9.5 mV) on VDD and
 1.34% (9.4 mV) on VSS, both in the western bank column, on the workload's
 73.8 mW, so the block meets it on both rails.
 
@@ -359,19 +363,22 @@ Timing with the views
 =====================
 
 The timing models come from write_timing_model, which leaves out the
-block's derates, its clock uncertainty and the port loads. Against flat
-timing under those same conditions, their setup and hold agree within
-0.003 ps at every input, and their clock-to-output tables at 5 fF lie within
--24.1 to +14.0 ps at SS and -11.0 to +6.4 ps at FF (R3, view check of F4).
-The spread at the outputs is the tool's, which rebuilds the output buffer's
-delay from its table at a lumped load. At ``ring_out_data[1]`` (rising) the
-SS model is 24.1 ps faster than flat timing, which is over the check's 15 ps
-tolerance, so the view check fails there.
+block's derates and its clock uncertainty. They are written without the
+constraints' port driver and port load, so each output's pin capacitance is
+the block's own wire to the port, and a top adds its load to it. Against flat
+timing under those same conditions, with 5 fF at each output, their setup and
+hold agree within 0.003 ps at every input, and their clock-to-output tables
+lie within 3.0 ps at SS and 4.1 ps at FF (view check of F7). The
+residual is on 21 bits of ``ring_out_data`` (0 to 2, 4 to 20 and 32), whose
+output buffers sit 48 to 60 um from their pins. The models put the top's load
+at the buffer rather than at the far end of that wire, so they read these
+ports early by about the wire's resistance (up to 1.9 kOhm) times the load.
+At loads well above 5 fF, time these ports flat.
 
 The models are therefore nominal. With the block's 5% derates and the
-uncertainty, flat timing reads setup at an input up to 66.5 ps tighter at SS
-and 53.5 ps at FF, and hold up to 39.2 ps at SS and 26.4 ps at FF (R3, view
-check of F4). Of that, 35 ps and 8 ps are the uncertainty, which the chip
+uncertainty, flat timing reads setup at an input up to 67.0 ps tighter at SS
+and 53.6 ps at FF, and hold up to 40.6 ps at SS and 27.0 ps at FF (view
+check of F7). Of that, 35 ps and 8 ps are the uncertainty, which the chip
 applies itself. The rest (up to about 32 ps of setup and 31 ps of hold at
 SS) is the block's own variation, which the models cannot carry. The chip can
 plan with the views, but must sign off in flat timing with the netlist and
@@ -387,7 +394,7 @@ Some views rest on estimates:
 * The macros' power is the specification's fixed estimate per macro (2 mW for
   each 64 x 21, 4 mW for each 256 x 32 and 8 mW for the 64 x 256 store) plus
   what their Liberty files give. It is 63.8 of the 73.8 mW on the workload
-  (F4), and the IR drop above rests on it. Each SRAM is clocked through a gate
+  (F7), and the IR drop above rests on it. Each SRAM is clocked through a gate
   on its chip enable, so a macro draws its Liberty clock power only in cycles
   with its chip enable high.
 * The models are for func mode only. Shift is timed at the block, and its
@@ -396,21 +403,14 @@ Some views rest on estimates:
 Open
 ====
 
-These items are open on R3 and stand in the block's pending list:
+The block is signed off (sign-off run F7, SIGNOFF PASS). One item
+of its own checks stays open: utilization at floorplan is 51.3% against 52%,
+in the core that stays fixed from RTL freeze.
 
-* the view check, where the SS model's clock-to-output at
-  ``ring_out_data[1]`` is 24.1 ps off flat timing against the check's 15 ps,
-  while every setup and hold arc agrees within 0.003 ps (F4)
-* utilization at floorplan of 51.3% against 52%, in the core that stays fixed
-  from RTL freeze (R3)
+The one hold miss of the earlier run F4, -1.4 ps at FF from ``scan_in[2]`` to
+the SI pin of a scan flop, is mended by the post-route ECO stage. Hold at FF
+is now +5.6 ps at worst inside the block.
 
-F4 also has one hold miss at FF, -1.4 ps from ``scan_in[2]`` to the SI pin of
-a scan flop, which stands in the pending list. The post-route ECO stage that
-was to repair it stopped on pins without access in its routing (run E3), so
-the views are of R3 as routed. A chip that drives ``scan_in[2]`` through at
-least one buffer's delay of its own meets that hold. Everything that was open on R2 is met in F4: IR drop, port
-register skew, slew at SS, port buffers, router markers and idle power.
-
-Sign-off compares the committed views with a fresh build, so the views of R3
-are replaced when a later run changes the routed block, and the figures here
+Sign-off compares the committed views with a fresh build, so the views are
+replaced when a later run changes the routed block, and the figures here
 follow.

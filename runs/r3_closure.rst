@@ -255,5 +255,5 @@ every wire of the touched region again with its guides; neither was tried.
 
 The fourth attempt found the cause of the gap between the stage's hold and
 sign-off's, timed the endpoints as sign-off does, and routed every net again
-(E4 and E5, e4_eco.rst). Sign-off runs F5 and F6 then passed with hold at FF
-+5.6 ps (f6_signoff.rst).
+(E4 and E5, e4_eco.rst). Sign-off run F5 and the clean run F7 then passed
+with hold at FF +5.6 ps (f7_signoff.rst).

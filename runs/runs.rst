@@ -291,6 +291,66 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 286 (router, pass 2 of the third try)
      -
      - r3_closure.rst
+   * - E4
+     - abe3a8a
+     - post-route ECO on R3, touched nets, stopped
+     -
+     -
+     -
+     -
+     - DRT-1231 on two untouched pins
+     -
+     - e4_eco.rst
+   * - E5
+     - 605bf96
+     - post-route ECO on R3, every net routed again
+     - +11.7 (flow)
+     - 0
+     - +5.6 (FF, timed as sign-off)
+     - 0
+     - 0 (router)
+     - 16,442
+     - e4_eco.rst
+   * - F5
+     - 305bcbe
+     - whole sign-off on R3 with E5
+     - +11.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 16,442
+     - f7_signoff.rst
+   * - R4
+     - b16ef15
+     - fresh clone, make to GDS and ECO, equal to R3 and E5
+     - +11.7
+     - 0
+     - +5.6
+     - 0
+     - 0 (router)
+     - 16,442
+     - f7_signoff.rst
+   * - F6
+     - df74988
+     - whole sign-off on R4, cut off by a machine shutdown before its verdict was read
+     -
+     -
+     -
+     -
+     -
+     -
+     - f7_signoff.rst
+   * - F7
+     - ebd8c5a
+     - clean make signoff from an empty build folder, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +5.6
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 16,442
+     - f7_signoff.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -25,54 +25,56 @@ in every 20 um).
 
 ## Status
 
-Release 1.0 is not signed off. Run R3 took the RTL through every stage to a
-routed GDS from a clean clone of 7f0a2f9, by make alone, and the whole
-sign-off run F4 followed from `make signoff` in that clone at 2588c59 (the
-R3 views committed, no flow input changed). F4 ended SIGNOFF FAIL. Its only
-design miss is hold at FF, -1.4 ps on one scan input path (scan_in[2] to a
-scan flop of wrf_stuff), and its other failures were pending rows whose items
-now pass. Two of our own checks fail, utilization_pct and the view check.
-These three items stand in signoff/pending with their figures and causes, so
-that the list matches F4. Everything else that F3 left open is met: slew,
-port buffers, port register skew, router markers, IR drop and idle power.
+The design is signed off: sign-off run F7 ended SIGNOFF PASS. The release
+bars (`signoff run --release`) were not run, and utilization_pct, one of our
+own checks, stays open (below). F7 is one `make signoff FLOW_THREADS=12
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` in a fresh clone of ebd8c5a with an
+empty build folder: synthesis, floorplan, placement, clock tree, global and
+detailed route, the GDS, the post-route ECO stage, the hand-off views, the
+whole sign-off, the idle power run and every own check, in 1 h 59 min at
+most 17.0 GB. No stage was restamped by hand. Its netlists equal those of the
+earlier builds R3 and R4, and of the ECO run E5.
 
-The post-route ECO stage converged on R2 (runs/e2_eco.rst) but stopped on
-R3's hold repair, three times on pins without access (run E3 in
-runs/r3_closure.rst), so it is not part of `make signoff`. A whole sign-off
-run with the updated pending list was not run.
+The ECO stage mends the one hold miss that F4 left, -1.4 ps at FF from
+scan_in[2] to a scan flop of wrf_stuff. It times hold at the fast corner in a
+session of its own, as sign-off does, puts one buffer ahead of each of the two
+endpoints under 5 ps, and routes every net again from the global route's
+guides (runs/e4_eco.rst). Every own check passes except utilization_pct,
+which reads 51.3% against 52% in the outline that stays fixed from RTL freeze
+(signoff/pending).
 
 ## Targets and results
 
-All figures are from sign-off run F4 on run R3 (clean clone of 7f0a2f9,
-`make signoff` at 2588c59), recorded in runs/signoff.csv.
+All figures are from sign-off run F7 (fresh clone of ebd8c5a, `make signoff`
+from an empty build folder), recorded in runs/signoff.csv.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +13.6 / +250.2 / +319.5 ps | F4, 2588c59 |
-| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +978.9 / +1,044.0 / +1,081.4 ps | F4, 2588c59 |
-| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +29.8 / +16.7 / -1.4 ps (one scan input path) | F4, 2588c59 |
-| Port register skew, core_clk | 5% of the period (58.8 ps) | 48.1 ps at SS (port_skew_ps and the clocks check) | F4, 2588c59 |
-| Clock slew at TT | 60 ps | 39.7 ps | F4, 2588c59 |
-| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 284 ps and 12.8 fF | F4, 2588c59 |
-| Port buffers | every port | 0 ports meet logic directly | F4, 2588c59 |
-| Router markers | 0 | 0 | F4, 2588c59 |
-| DRC (kit deck) | no class beyond a stock block's | 0 judged, 34,925 markers in stock classes | F4, 2588c59 |
-| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F4, 2588c59 |
-| Static IR drop | 3% per rail | VDD 1.36% (9.5 mV), VSS 1.34% (9.4 mV) | F4, 2588c59 |
-| Idle power | at most 15% of the workload's cell power | 13.86% (1.39 mW against 10.02 mW) | F4 and its idle run, 2588c59 |
-| Power on the workload | | 73.8 mW, of which 63.8 mW macros (estimates) | F4, 2588c59 |
-| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F4, 2588c59 |
-| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches; 29 of 30 and 20 of 20; 22 of 22 | F4, 2588c59 |
-| Equivalence, RTL, crossings, structure | pass | pass | F4, 2588c59 |
-| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis, 91,992 placed | F4, 2588c59 |
-| Utilization at floorplan | 52% | 51.3% of the core fixed at freeze (pending) | F4, 2588c59 |
-| Outline | 1.4:1, die_area_um2 at most 32,400 | core 207.576 x 148.230 um, die 211.896 x 152.550 um, 32,325 um2 | F4, 2588c59 |
-| SLVT share | at most 35% of cells | 10.32% | F4, 2588c59 |
-| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 6.67%, 16.74%, 17.21% | F4, 2588c59 |
-| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | F4, 2588c59 |
-| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F4, 2588c59 |
-| Reset X | no control output X after reset | 11 outputs known (reset_x) | F4, 2588c59 |
-| Hand-off views | LEF and Liberty agree with the block | pins, layers and every setup and hold arc agree; clock-to-output at ring_out_data[1] 24.1 ps off flat timing in the SS model (pending) | F4, 2588c59 |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +11.7 / +250.5 / +320.7 ps | F7, ebd8c5a |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +981.1 / +1,045.6 / +1,082.4 ps | F7, ebd8c5a |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +29.9 / +18.8 / +5.6 ps | F7, ebd8c5a |
+| Port register skew, core_clk | 5% of the period (58.8 ps) | 48.0 ps at SS (port_skew_ps and the clocks check) | F7, ebd8c5a |
+| Clock slew at TT | 60 ps | 39.8 ps | F7, ebd8c5a |
+| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 286 ps and 12.8 fF | F7, ebd8c5a |
+| Port buffers | every port | 0 ports meet logic directly | F7, ebd8c5a |
+| Router markers | 0 | 0 | F7, ebd8c5a |
+| DRC (kit deck) | no class beyond a stock block's | 0 judged, 34,920 markers in stock classes | F7, ebd8c5a |
+| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F7, ebd8c5a |
+| Static IR drop | 3% per rail | VDD 1.36% (9.5 mV), VSS 1.34% (9.4 mV) | F7, ebd8c5a |
+| Idle power | at most 15% of the workload's cell power | 13.85% (1.39 mW against 10.02 mW) | F7 and its idle run, ebd8c5a |
+| Power on the workload | | 73.8 mW, of which 63.8 mW macros (estimates) | F7, ebd8c5a |
+| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F7, ebd8c5a |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches; 29 of 30 and 20 of 20; 22 of 22 | F7, ebd8c5a |
+| Equivalence, RTL, crossings, structure | pass | pass | F7, ebd8c5a |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis, 91,994 placed | F7, ebd8c5a |
+| Utilization at floorplan | 52% | 51.3% of the core fixed at freeze (pending) | F7, ebd8c5a |
+| Outline | 1.4:1, die_area_um2 at most 32,400 | core 207.576 x 148.230 um, die 211.896 x 152.550 um, 32,325 um2 | F7, ebd8c5a |
+| SLVT share | at most 35% of cells | 10.31% | F7, ebd8c5a |
+| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 6.67%, 16.74%, 17.21% | F7, ebd8c5a |
+| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | F7, ebd8c5a |
+| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F7, ebd8c5a |
+| Reset X | no control output X after reset | 11 outputs known (reset_x) | F7, ebd8c5a |
+| Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 3.0 ps at SS and 4.1 ps at FF | F7, ebd8c5a |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
@@ -88,24 +90,34 @@ synthesis on the enabled registers of both free clocks (runs/i1_idle_power.rst),
 a denser power grid over the bank columns (runs/r3_ir_breakdown.rst), gaps
 between stacked macros, buffers on the scan ports, slew and capacitance
 margins in the repair after global routing, a port register balance after the
-clock tree, and a post-route ECO stage that routes only the nets it touched
-(runs/e2_eco.rst). The clock gating change was reviewed on its own
+clock tree, and a post-route ECO stage (runs/e2_eco.rst, runs/e4_eco.rst)
+that times hold as sign-off does and routes every net again from the global
+route's guides. The clock gating change was reviewed on its own
 (doc/design_review.rst, CG-1 to CG-12). wrf_stuff and res_stream went back to
 forms of their Icarus rewrites that synthesize as the rtl check reads them
-(runs/r3_closure.rst).
+(runs/r3_closure.rst). The timing models are written without the port load,
+which they had counted once more than a top does.
 
-Open, each in signoff/pending:
-
-* Hold at FF, -1.4 ps on scan_in[2] to u_wrf_stuff.column_total[16] SI in
-  func and shift, where the flow's own timing reads at least +2.8 ps. The
-  ECO stage's hold repair did not route on R3 (run E3).
+Open, in signoff/pending:
 
 * utilization_pct reads 51.3% against 52%. The outline stays fixed at RTL
   freeze, where the frozen netlist filled 52.0%, and the synthesis gates took
-  the enable logic out of 1,246 registers since.
-* The view check finds the SS timing model's clock-to-output at
-  ring_out_data[1] 24.1 ps off flat timing, against its 15 ps tolerance.
-  write_timing_model rebuilds an output buffer's delay at a lumped load.
+  the enable logic out of 1,246 registers since. The two requirements cannot
+  both hold, and the outline was kept. No attempt was made to raise the
+  figure.
+
+Seen and left:
+
+* 21 bits of ring_out_data (0 to 2, 4 to 20 and 32) have their output
+  buffers 48 to 60 um from their pins on the south edge, with up to 14.4 fF
+  and 1.9 kOhm of wire. Timing meets, but the Liberty models add a top's load
+  at the buffer and read these ports up to 3.0 ps (SS) and 4.1 ps (FF) early
+  at 5 fF. Flat timing with the netlist and SPEF is exact.
+* The ECO's hold list comes from func mode only, since OpenROAD passes no
+  clock edge through a gate's test enable held at 1. On this database
+  sign-off's fast hold paths are the same in both modes.
+* Routing every net again in the ECO cost 1.9 ps of setup at SS in the
+  flow's report (+13.6 to +11.7 ps).
 
 ## Tools
 
@@ -147,21 +159,25 @@ threads, 6 sign-off jobs and one single-threaded step (CI_CORES,
 FLOW_THREADS). Each step prints its wall time as a `ci:` line. .ci/run
 installs what is missing and calls `make ci FLOW_THREADS=8`.
 
-On a clean clone of ff061db, CI took 1,093 s on the 15-core build machine,
-which other flow runs shared at a load of 4 to 18. The flow took 974 s, of
-which global placement was 10.4 minutes, the function checks 281 s beside it,
-and the early sign-off run and the floorplan check 91 s and 119 s after it.
+On a clean clone of ebd8c5a with an empty HOME, CI took 877 s on the
+15-core build machine, beside a sign-off run at 12 threads (load 3 to 10).
+The flow took 778 s, the function checks 428 s beside it, and the early
+sign-off run and the floorplan check 67 s and 99 s after it.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make cts`, `make grt`, `make route`, `make gds`, `make bench`,
 `make coverage`, `make mutants`, `make early`, `make picture` (the picture above),
 `make eco` (the post-route ECO stage, flow/eco.tcl, which writes the variant
 eco), `make views` with `make views-check` (the hand-off views), the own checks
-below, and `make signoff`, which rebuilds everything to GDS, builds the views,
-and runs the whole sign-off, the idle power run and every own check. It takes
-hours and runs outside CI. build/ may be a link to a folder outside the
-checkout. Every result is rebuilt from committed files, and a stage runs again
-only when the content of its inputs changes (the thread count aside).
+below, and `make signoff`, which rebuilds everything to GDS, runs the ECO
+stage, builds the views, and runs the whole sign-off, the idle power run and
+every own check. It took 1 h 59 min at FLOW_THREADS=12 from an empty build folder (F7, with
+CI beside it for its first 15 minutes) and runs outside CI. build/ may be a link to a folder outside the checkout. Every
+result is rebuilt from committed files, and a stage runs again only when the
+content of its inputs or its command changes. The thread count is part of the
+command, so `make signoff` must be given the FLOW_THREADS that built the
+stages, or they are built again. Runs repeat exactly at a fixed thread count
+(R4 equals R3).
 
 ## Own checks
 
