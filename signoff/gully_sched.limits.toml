@@ -91,8 +91,8 @@ macro_mw.fakeram7_64x256 = 8.0
 figure = "bench_frame_cycles"
 max = 4000
 
-# Outline at RTL freeze: 52% starting utilization of the frozen netlist with
-# scan flops, 1.4:1, die 211.896 x 152.550 um
+# Outline: 52% starting utilization of the netlist with scan flops, 1.4:1.
+# The ceiling is the die derived at RTL freeze, 211.896 x 152.550 um.
 [[goal]]
 figure = "die_area_um2"
 max = 32400
