@@ -426,6 +426,41 @@ foreach port [$block getBTerms] {
 item "pin sides" [expr {[llength $misplaced] == 0 && $counted == 384}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] wrong, first [lindex $misplaced 0]" : "$counted pins"}]
 
+# Port buffers beside their pins
+# Every signal port but the two clocks meets exactly one cell, a buffer,
+# whose pin stands within $reach um (Manhattan, centre to centre) of the port's
+# pin (flow/port_buffers.tcl).
+set reach 6.0
+set far {}
+set ported 0
+set worst_reach 0.0
+set worst_port ""
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND} || $name in {core_clk ring_clk}} continue
+  set net [$port getNet]
+  set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend far "$name meets [llength $iterms] cells, not one buffer"
+    continue
+  }
+  set pin_box [$port getBBox]
+  set cell_box [[lindex $iterms 0] getBBox]
+  set distance [um [expr {abs(([$pin_box xMin] + [$pin_box xMax]) - ([$cell_box xMin] + [$cell_box xMax])) / 2 +
+                          abs(([$pin_box yMin] + [$pin_box yMax]) - ([$cell_box yMin] + [$cell_box yMax])) / 2}]]
+  if {$distance > $worst_reach} {
+    set worst_reach $distance
+    set worst_port $name
+  }
+  if {$distance > $reach} {
+    lappend far [format "%s %.2f um" $name $distance]
+  }
+  incr ported
+}
+item "port buffers beside their pins" [expr {[llength $far] == 0 && $ported == 382}] \
+  [format "%d ports, worst %.2f um (%s), limit %.1f um%s" $ported $worst_reach $worst_port $reach \
+    [expr {[llength $far] ? ", [llength $far] over, first [lindex $far 0]" : ""}]]
+
 # Scan chains
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

@@ -57,11 +57,15 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export CLOCK_GATE_EXCLUDE = u_demand_acc.*
 
 # Floorplan
-# The outline was derived from these at RTL freeze and is fixed since
-# (flow/floorplan.tcl). flow/check_floorplan.tcl holds the floorplan to them.
+# The core is derived from the netlist as synthesized, with its scan flops,
+# at 52% and 1.4:1, snapped to sites and rows (flow/floorplan.tcl prints the
+# derivation). It was derived again from the netlist with the synthesis
+# clock gates (15,788.6 um2 with the macros, netlist SHA-1 45d90ba2f630):
+# 206.172 x 147.150 um. It stays fixed, so that the committed feed points
+# and views hold; flow/check_floorplan.tcl holds the floorplan to these.
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 1.4
-export FLOORPLAN_CORE_SIZE = 207.576 148.230
+export FLOORPLAN_CORE_SIZE = 206.172 147.150
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/io_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -79,8 +83,12 @@ export FEED_OFFSET = 5
 # The place stage places the pins again, within the groups and regions
 # that io_pins.tcl stored in the database.
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The port buffers are put beside their pins by the hook above, before
+# global placement, rather than by the stock call, which leaves them to the
+# placer.
+export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export PLACE_DENSITY = 0.58
 

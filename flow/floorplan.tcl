@@ -1,4 +1,4 @@
-# Core outline, fixed at RTL freeze
+# Core outline: derived from the netlist, fixed in flow/config.mk
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,9 +24,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline was derived at RTL freeze from the frozen netlist with its
-# scan flops, at 52% utilization and 1.4:1, snapped to sites and rows. It
-# stays fixed since, so later netlists are reported against it.
+# The outline at the target utilization and aspect, snapped to sites and
+# rows, as this netlist gives it. The core that the flow uses is the one
+# fixed in flow/config.mk (FLOORPLAN_CORE_SIZE), derived the same way; this
+# netlist is reported against it.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set derived_area [expr {$netlist_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
+set derived_width [expr {sqrt($derived_area * $::env(FLOORPLAN_ASPECT))}]
+set derived_height [expr {$derived_width / $::env(FLOORPLAN_ASPECT)}]
+set derived_width [expr {round($derived_width / $site_width) * $site_width}]
+set derived_height [expr {round($derived_height / $row_height) * $row_height}]
+puts [format "Floorplan: derived core %.3f x %.3f um at %s%% and %s:1" $derived_width $derived_height \
+  $::env(FLOORPLAN_UTILIZATION) $::env(FLOORPLAN_ASPECT)]
+
 lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
 
 # The margin is a whole number of sites and rows, and 2.16 um keeps the core

@@ -57,7 +57,8 @@ floorplan: synth
 # Global placement ends with the scan chains stitched (POST_GLOBAL_PLACE_TCL)
 gplace: floorplan
 	$(FLOW_STAGE) gplace $(FLOW_STAMPS) $(FLOW_RESULTS)/3_3_place_gp.odb \
-	  $(FLOW_STAMPS)/floorplan $(FLOW_SETTINGS) flow/place_blockages.tcl flow/scan_stitch.tcl -- \
+	  $(FLOW_STAMPS)/floorplan $(FLOW_SETTINGS) flow/pre_global_place.tcl flow/place_blockages.tcl \
+	  flow/port_buffers.tcl flow/post_global_place.tcl flow/scan_stitch.tcl -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gplace

@@ -46,11 +46,16 @@ set_io_pin_constraint -pin_names $ring_pins -group -order \
 set_io_pin_constraint -pin_names {core_rst_n core_clk test_mode scan_en} -group -order \
   -region [format "top:%.2f-%.2f" [expr {$die_width / 2 - 2}] [expr {$die_width / 2 + 2}]]
 
-# Each scan chain's input and output stand together above its own strip
-# of the core, and the stitching takes the strips in the order of these
-# pins from west to east.
+# Each scan chain's input and output stand together, and the stitching
+# takes the core's strips in the order of these pins from west to east.
+# They share the north edge west of the schedule store, which fills the
+# north-east corner, so that each pin's buffer stands in the rows beside it
+# (flow/port_buffers.tcl, scan_stitch.tcl).
+set store_width [expr {[[[ord::get_db] findMaster fakeram7_64x256] getWidth] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set scan_span [expr {$core_right - $store_width - $::env(MACRO_ROWS_HALO_X)}]
 for {set chain 0} {$chain < 8} {incr chain} {
-  set center [expr {($chain + 0.5) * $die_width / 8}]
+  set center [expr {($chain + 0.5) * $scan_span / 8}]
   set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -group -order \
     -region [format "top:%.2f-%.2f" [expr {$center - 1.5}] [expr {$center + 1.5}]]
 }
