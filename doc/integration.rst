@@ -9,13 +9,11 @@ the chip must provide around a copy and how far the views can be trusted.
 The ports and their cycle behaviour are in the gully_sched interface document,
 and the function in the gully_sched specification.
 
-The block as delivered is the one that sign-off run F7 built and signed off
-with ``make signoff`` in a fresh clone of commit ebd8c5a. Its routed block
-equals run R3 and its post-route ECO equals run E5 (the same netlists), and
-the committed views, built from run R4 of the same design, equal F7's. The
-ECO adds two hold buffers to R3 and routes every net again. Figures that
-were measured before the ECO name R3 or its sign-off run F4; the others name
-F7.
+The block as delivered is release 1.0, which release run F8 built and signed
+off with ``make signoff`` in the working checkout from an empty build folder,
+and whose release bars run F9 judged. The committed views were built by run
+R5 of the same commit and equal F8's. The post-route ECO adds one hold buffer
+and routes every net again. Figures name the run that gave them.
 
 Views
 =====
@@ -58,15 +56,15 @@ build/views.
 
 ``make views-check`` reads the views back and compares them with the
 interface, the feed points and flat timing (see Timing with the views). On
-F7's block it passes (F7).
+F8's block it passes (F8).
 
 Pins
 ====
 
 Every signal pin is 24 nm wide and 84 nm deep, on a pitch of 0.096 um (two
 routing tracks), and buses run in bit order from bit 0 at the lower
-coordinate. Positions are in um from the lower left corner of the block
-(R3).
+coordinate. Positions are in um from the lower left corner of the block,
+at the pins' centres (release run F8).
 
 .. list-table::
    :header-rows: 1
@@ -78,36 +76,39 @@ coordinate. Positions are in um from the lower left corner of the block
    * - West
      - M4
      - ``rpt_valid``, ``rpt_src``, ``rpt_dst``, ``rpt_count``, ``rpt_ready``
-     - y = 72.924 to 75.516
+     - y = 72.348 to 74.940
    * - West
      - M4
      - ``frm_sync``
-     - y = 88.284
+     - y = 87.804
    * - East
      - M4
      - ``res_valid``, ``res_first``, ``res_last``, ``res_src``, ``res_dst``,
        ``res_count``, ``res_ready``
-     - y = 47.676 to 50.940
+     - y = 47.484 to 50.748
    * - East
      - M4
      - ``cfg_load``, ``cfg_guard``, ``cfg_conn``, ``cfg_perm``
-     - y = 74.172 to 92.700
+     - y = 73.788 to 92.316
    * - South
      - M5
      - ``ring_in_valid``, ``ring_in_data``, ``ring_node_id``, ``ring_clk``,
        ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data``
-     - x = 97.788 to 107.868 (``ring_clk`` at 103.068)
+     - x = 97.404 to 107.484 (``ring_clk`` at 102.684)
    * - North
      - M5
      - ``core_rst_n``, ``core_clk``, ``test_mode``, ``scan_en``
-     - x = 105.660 to 105.948 (``core_clk`` at 105.756)
+     - x = 104.988 to 105.276 (``core_clk`` at 105.084)
    * - North
      - M5
-     - ``scan_in[k]`` and ``scan_out[k]``, side by side
-     - x = 14.556, 41.052, 67.548, 94.044, 117.852, 144.348, 170.844 and
-       197.340 for k = 0 to 7
+     - ``scan_in[k]`` and ``scan_out[k]``, side by side, west of the
+       schedule store
+     - ``scan_in[k]`` at x = 12.156, 33.756, 55.356, 77.052, 98.652,
+       117.564, 139.164 and 160.764 for k = 0 to 7, ``scan_out[k]`` 0.096 um
+       east of it
 
-The block is 211.896 x 152.550 um. The abstract obstructs M1 to M7 over the
+The block is 210.492 x 151.470 um (31,883 um2), with its core 2.16 um inside
+each edge. The abstract obstructs M1 to M7 over the
 whole block, since the block routes signals on M7 too, so the chip can route
 over it only on M8 and M9.
 
@@ -129,39 +130,27 @@ registers' clock pins, is:
      - TT
      - FF
    * - ``core_clk``
-     - all (F4)
-     - 453 ps
-     - 332 ps
-     - 265 ps
-   * - ``core_clk``
-     - port registers (R3)
-     - 417 ps
-     - 301 ps
-     - 238 ps
+     - all (F8)
+     - 440 ps
+     - 322 ps
+     - 256 ps
    * - ``ring_clk``
-     - all (F4)
-     - 207 ps
-     - 147 ps
-     - 113 ps
-   * - ``ring_clk``
-     - port registers (R3)
-     - 204 ps
-     - 145 ps
-     - 113 ps
+     - all (F8)
+     - 202 ps
+     - 143 ps
+     - 111 ps
 
 Each arrival is taken midway between the early and the late one, with the 5%
 derates. The mean over all registers of a clock is the reference of the port
-budgets (see Port timing). On ``core_clk`` the port registers lie between 404.6
-and 500.5 ps at SS (R3), and the one farthest from the mean is 48.0 ps off it
-(F7), within the limit of 5% of the period (58.8 ps). The timing models give
-the spread of the whole tree without derates as clock tree path arcs (R3): the
-rising edge of ``core_clk`` reaches its sinks between 244 and 463 ps at SS and
-between 150 and 303 ps at FF, and that of ``ring_clk`` between 135 and 165 ps
-at SS.
+budgets (see Port timing). On ``core_clk`` the port register farthest from
+the mean is 41.5 ps off it at SS, 38.0 ps at TT and 34.0 ps at FF (F8),
+within the limit of 5% of the period (58.8 ps), and on ``ring_clk`` 6.4 ps at
+SS. The timing models give the spread of the whole tree without derates as
+clock tree path arcs.
 
 Inside the block each SRAM is clocked through a clock gate on its chip
 enable, and synthesis adds 23 clock gates on registers that share an enable,
-17 on ``core_clk`` and 6 on ``ring_clk`` (R3). They are open in scan test
+17 on ``core_clk`` and 6 on ``ring_clk`` (R3; the netlist is unchanged since). They are open in scan test
 (see Scan).
 
 Port timing
@@ -170,7 +159,10 @@ Port timing
 The outside delays that the block's constraints assume are counted from the
 mean clock arrival at the block's registers, so the chip must meet them
 against the mean insertion delays above (all registers), not against the
-clock pin. Every port is registered next to its pin.
+clock pin. Every signal port but the two clocks meets one buffer of its own,
+fixed beside its pin before placement, and the buffer farthest from its pin
+stands 4.72 um from it (``scan_out[7]``, the floorplan check on F8's final
+database). Behind the buffer every port is registered.
 
 .. list-table::
    :header-rows: 1
@@ -295,23 +287,23 @@ Power
 =====
 
 The block has VDD and VSS pins on its M7 straps, 0.544 um wide from
-y = 2.151 to 150.399, with three straps of each rail in every 20 um. The VDD
+the height of the core, with three straps of each rail in every 20 um. The VDD
 straps stand on the feed columns at x = 7.16 + 20 i and 2 and 4 um east of
 them, and the VSS straps 10 um east of the feed columns (x = 17.16 + 20 i)
-and 2 and 4 um west of that. That makes 32 VDD straps, since the easternmost
-column has room for two, and 30 VSS straps. Below them M6 carries a VDD and
+and 2 and 4 um west of that. That makes 31 VDD straps and 30 VSS straps
+(view check of F8). Below them M6 carries a VDD and
 a VSS strap every 3.84 um (R3).
 
 The chip's grid must feed each rail at the points of a 20 um square lattice
 on the feed columns, VDD at (7.16 + 20 i, 7.16 + 20 j) and VSS at
 (17.16 + 20 i, 17.16 + 20 j) um, 88 VDD and 70 VSS points in all, with vias
 from M8 onto M7. The points are the ones that sign-off feeds, and the view
-check finds every one of them on a pin shape of its rail (F7).
+check finds every one of them on a pin shape of its rail (F8).
 
 The specification allows the block 3% of the supply (21 mV of 0.7 V) of
 static drop per rail, counted from these feed points, and the chip's own grid
-drop comes on top of it. Sign-off run F7 reads 1.36% (9.5 mV) on VDD and
-1.34% (9.4 mV) on VSS, both in the western bank column, on the workload's
+drop comes on top of it. Release run F8 reads 1.32% (9.2 mV) on VDD and
+1.33% (9.3 mV) on VSS, both in the western bank column, on the workload's
 73.8 mW, so the block meets it on both rails.
 
 Scan
@@ -326,7 +318,7 @@ crosses clocks.
 
    * - Chain
      - Clock
-     - Flops (R3)
+     - Flops (F8)
    * - 0, 1, 2, 4, 5
      - ``core_clk``
      - 1,563
@@ -368,18 +360,15 @@ constraints' port driver and port load, so each output's pin capacitance is
 the block's own wire to the port, and a top adds its load to it. Against flat
 timing under those same conditions, with 5 fF at each output, their setup and
 hold agree within 0.003 ps at every input, and their clock-to-output tables
-lie within 3.0 ps at SS and 4.1 ps at FF (view check of F7). The
-residual is on 21 bits of ``ring_out_data`` (0 to 2, 4 to 20 and 32), whose
-output buffers sit 48 to 60 um from their pins. The models put the top's load
-at the buffer rather than at the far end of that wire, so they read these
-ports early by about the wire's resistance (up to 1.9 kOhm) times the load.
-At loads well above 5 fF, time these ports flat.
+lie within 0.53 ps at SS and FF (view check of F8), the largest on
+``cfg_perm[17]``. Every output buffer stands beside its pin, so the top's
+load sits at the end of a wire of a few um.
 
 The models are therefore nominal. With the block's 5% derates and the
-uncertainty, flat timing reads setup at an input up to 67.0 ps tighter at SS
-and 53.6 ps at FF, and hold up to 40.6 ps at SS and 27.0 ps at FF (view
-check of F7). Of that, 35 ps and 8 ps are the uncertainty, which the chip
-applies itself. The rest (up to about 32 ps of setup and 31 ps of hold at
+uncertainty, flat timing reads setup at an input up to 70.1 ps tighter at SS
+and 55.1 ps at FF, and hold up to 38.9 ps at SS and 25.8 ps at FF (view
+check of F8). Of that, 35 ps and 8 ps are the uncertainty, which the chip
+applies itself. The rest (up to about 35 ps of setup and 31 ps of hold at
 SS) is the block's own variation, which the models cannot carry. The chip can
 plan with the views, but must sign off in flat timing with the netlist and
 parasitics of each copy, where hold inside the block reads a few ps worse
@@ -394,7 +383,7 @@ Some views rest on estimates:
 * The macros' power is the specification's fixed estimate per macro (2 mW for
   each 64 x 21, 4 mW for each 256 x 32 and 8 mW for the 64 x 256 store) plus
   what their Liberty files give. It is 63.8 of the 73.8 mW on the workload
-  (F7), and the IR drop above rests on it. Each SRAM is clocked through a gate
+  (F8), and the IR drop above rests on it. Each SRAM is clocked through a gate
   on its chip enable, so a macro draws its Liberty clock power only in cycles
   with its chip enable high.
 * The models are for func mode only. Shift is timed at the block, and its
@@ -403,13 +392,11 @@ Some views rest on estimates:
 Open
 ====
 
-The block is signed off (sign-off run F7, SIGNOFF PASS). One item
-of its own checks stays open: utilization at floorplan is 51.3% against 52%,
-in the core that stays fixed from RTL freeze.
-
-The one hold miss of the earlier run F4, -1.4 ps at FF from ``scan_in[2]`` to
-the SI pin of a scan flop, is mended by the post-route ECO stage. Hold at FF
-is now +5.6 ps at worst inside the block.
+The block is signed off at release 1.0 (release run F8, SIGNOFF PASS, with
+every own check passing, and the release bars of F9). Hold at FF is +2.2 ps
+at worst inside the block, on ``scan_in[5]``, and flat timing at the chip
+reads hold inside the block a few ps worse than the block alone, so the chip
+team should check that input's path in its flat timing.
 
 Sign-off compares the committed views with a fresh build, so the views are
 replaced when a later run changes the routed block, and the figures here

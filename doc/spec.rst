@@ -687,13 +687,19 @@ The outline is a 1.4:1 rectangle at 52% starting utilization, cells and macros
 over the core. The macros cover 3,948 um2 (4 x 8.36 x 42.0, 16 x 5.51 x 11.2
 and 33.25 x 46.8 um). The floorplan script derives the outline from the
 synthesized netlist, counting each flop at the area of the scan flop that
-replaces it after the floorplan. The frozen RTL synthesizes to 12,052.5 um2
-of cells with scan (run R2 in the run records), so the core is (12,052.5 +
-3,948) / 0.52 = 30,770 um2, which at 1.4:1 is 207.6 x 148.3 um, snapped to
-207.576 x 148.230 um on the 0.054 um site and the 0.27 um row. A margin of
-2.16 um on each side keeps the core corner on the M4 and M5 track grids, so
-the die is 211.896 x 152.550 um (32,325 um2). The plan's 169 x 121 um assumed
-6,500 um2 of cells.
+replaces it after the floorplan, and prints the derivation; the core it
+gives is fixed in the flow settings, so that the committed feed points and
+views hold. The netlist as built, with the synthesis clock gates (netlist
+SHA-1 45d90ba2f630), has 11,840.6 um2 of cells with scan, so the core is
+(11,840.6 + 3,948.0) / 0.52 = 30,363 um2, which at 1.4:1 is 206.17 x 147.27
+um, snapped to 206.172 x 147.150 um on the 0.054 um site and the 0.27 um row
+(52.04%). A margin of 2.16 um on each side keeps the core corner on the M4
+and M5 track grids, so the die is 210.492 x 151.470 um (31,883 um2), under
+the locked ceiling of 32,400 um2. The outline first derived at RTL freeze,
+207.576 x 148.230 um of core from 12,052.5 um2 of cells (run R2 in the run
+records), was used up to run F7; the clock gates that the idle power check
+called for then took the enable logic out of 1,246 registers, and that netlist
+filled 51.3% of it. The plan's 169 x 121 um assumed 6,500 um2 of cells.
 
 The data flows west to east. Coordinates below are in um from the die's
 lower left corner.
@@ -702,8 +708,8 @@ lower left corner.
   facing east (mirrored), set 0 in the western column at x = 8.64 and set 1
   at x = 27.00, with a 10 um channel between the columns for the first
   column's pins. The band of 6.5 um west of them holds the report registers
-  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 34.224 to
-  118.320, centred on the core, with two M4 tracks (0.096 um) between the
+  beside their pins. Rows 0 to 15 sit above rows 16 to 31, from y = 33.696 to
+  117.792, centred on the core, with two M4 tracks (0.096 um) between the
   two macros of a column. Abutted, the upper macro's lowest pin stood closer
   to the lower macro's edge than the M4 spacing allows.
 * ``wrf_stuff`` sits between the demand macros and the working banks.
@@ -712,7 +718,7 @@ lower left corner.
   Banks are stacked on a pitch of 11.328 um (11.2 um rounded up to whole M4
   tracks of 0.048 um, so every bank's pins stay on track, plus the same gap
   of two tracks), so a column is 7 x 11.328 + 11.2 = 90.496 um tall, from
-  y = 31.008 to 121.504. The left
+  y = 30.480 to 120.976. The left
   column is mirrored so that both columns face each other with their pins.
   The column centres are x = 72.145 and 132.139, each midway between a VDD
   and a VSS feed column (72.16 and 132.16, snapped to the site grid). Lanes
@@ -728,13 +734,17 @@ lower left corner.
   after global placement lost about 150 ps, because the matching gates carry
   no unit name after flattening and stayed outside the region.
 * The schedule store is in the north-east corner with its pins facing west,
-  at x = 176.472 to 209.722 and y = 103.584 to 150.384, and ``playout`` and
+  at x = 175.068 to 208.318 and y = 102.480 to 149.280, and ``playout`` and
   ``res_stream`` fill the band below it, beside the east pins.
 * ``ring_node`` sits at the south edge by its pins.
 
 Pins are grouped by interface: 29 on the west edge, 229 on the east, 106 on
 the south and 20 on the north, on M4 on the west and east edges and M5 on
-the north and south edges.
+the north and south edges. The eight pairs of scan pins share the north edge
+west of the schedule store. Every signal port but the two clocks has a buffer
+of its own, fixed on the free sites nearest its pin before global placement,
+so that the wire between pin and buffer is a few um and the wire to the logic
+is inside the block's own timing.
 
 The power grid uses M1 and M2 rails, vertical M5, horizontal M6 and vertical
 M7 straps, each layer's straps covering at most a fifth of its tracks, and M5

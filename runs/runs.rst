@@ -351,6 +351,46 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 (router), 0 judged by the deck
      - 16,442
      - f7_signoff.rst
+   * - P5
+     - e007c0d, before its fixes
+     - clock tree, exploratory: the new outline with port buffers of the wrong cell (HB3xp67) and two inputs unbuffered
+     - +1.1
+     - 0
+     - +15.0 (flow margin)
+     -
+     -
+     -
+     - r5_outline.rst
+   * - R5
+     - e007c0d
+     - ECO stage and views in a clone, twin of F8; its views are committed
+     - +20.6
+     - 0
+     - +2.1 (before the ECO)
+     - 0
+     - 0 (router)
+     - 16,440 at global route
+     - r5_outline.rst
+   * - F8
+     - e007c0d, views of 538c7b8
+     - release 1.0: make signoff in the working checkout from an empty build folder, SIGNOFF PASS, every own check passing
+     - +20.6
+     - 0
+     - +2.2
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 16,440 at global route
+     - f8_release.rst
+   * - F9
+     - 538c7b8
+     - signoff run --release on F8's build
+     - as F8
+     - as F8
+     - as F8
+     - as F8
+     - as F8
+     - as F8
+     - f8_release.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -2,16 +2,16 @@ name,figure,value
 gully_sched,bench_frame_cycles,1847
 gully_sched,bench_idle_end_ns,21911
 gully_sched,bench_idle_start_ns,16031
-gully_sched,cell_area_um2,12338.7
-gully_sched,core_area_um2,30769
-gully_sched,die_area_um2,32324.7
+gully_sched,cell_area_um2,12337.8
+gully_sched,core_area_um2,30338.2
+gully_sched,die_area_um2,31883.2
 gully_sched,excepted_endpoints,732
 gully_sched,exceptions,12
-gully_sched,hold_slack_ns,0.0056
+gully_sched,hold_slack_ns,0.002204
 gully_sched,max_delays_ns,1.176
 gully_sched,period_ns,1.176
-gully_sched,power_mw,73.818
-gully_sched,setup_slack_ns,0.011669
+gully_sched,power_mw,73.8177
+gully_sched,setup_slack_ns,0.020554
 gully_sched,synth_cells,89705
 gully_sched,timed_endpoints,47836
-gully_sched,wire_length_um,587794
+gully_sched,wire_length_um,590130

@@ -10,114 +10,124 @@ and status registers sit on the chip's register ring. The block is one flat
 level on ASAP7 with the metal stack cut to M1 to M7, built for 850 MHz, with
 21 SRAM macros.
 
-![Placed floorplan of run R3: macros, units and the M6 and M7 straps](runs/floorplan.png)
+![Placed floorplan of release run F8: macros, units and the M6 and M7 straps](runs/floorplan.png)
 
-The picture is the placed database of run R3, drawn by flow/layout_image.py
-and flow/layout_image.tcl (`make picture`). Cells are coloured by the unit in
-their name, and each gate that lost its unit name in flattening takes the unit
-of most of the cells it shares a net with. The four demand macros stand at the
-west edge, the two columns of eight work banks in the middle, and the schedule
-store in the north-east corner. The flag and matching array fills a band along
-the north edge, the peel lanes sit between and east of the bank columns, and
-the filling unit (wrf_stuff) fills most of the rest. The thin lines are the
-power straps, horizontal on M6 and vertical on M7 (three straps of each rail
-in every 20 um).
+The picture is the placed database of release run F8, drawn by
+flow/layout_image.py and flow/layout_image.tcl (`make picture`). Cells are
+coloured by the unit in their name, and each gate that lost its unit name in
+flattening takes the unit of most of the cells it shares a net with. The four
+demand macros stand at the west edge, the two columns of eight work banks in
+the middle, and the schedule store in the north-east corner. The flag and
+matching array fills a band along the north edge, the peel lanes sit between
+and east of the bank columns, and the filling unit (wrf_stuff) fills most of
+the rest. The thin lines are the power straps, horizontal on M6 and vertical
+on M7 (three straps of each rail in every 20 um).
 
 ## Status
 
-The design is signed off: sign-off run F7 ended SIGNOFF PASS. The release
-bars (`signoff run --release`) were not run, and utilization_pct, one of our
-own checks, stays open (below). F7 is one `make signoff FLOW_THREADS=12
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` in a fresh clone of ebd8c5a with an
-empty build folder: synthesis, floorplan, placement, clock tree, global and
-detailed route, the GDS, the post-route ECO stage, the hand-off views, the
-whole sign-off, the idle power run and every own check, in 1 h 59 min at
-most 17.0 GB. No stage was restamped by hand. Its netlists equal those of the
-earlier builds R3 and R4, and of the ECO run E5.
+Release 1.0 is commit @COMMIT@. It is signed off by two runs in the working
+checkout, with build/ a link to a fresh, empty folder:
 
-The ECO stage mends the one hold miss that F4 left, -1.4 ps at FF from
-scan_in[2] to a scan flop of wrf_stuff. It times hold at the fast corner in a
-session of its own, as sign-off does, puts one buffer ahead of each of the two
-endpoints under 5 ps, and routes every net again from the global route's
-guides (runs/e4_eco.rst). Every own check passes except utilization_pct,
-which reads 51.3% against 52% in the outline that stays fixed from RTL freeze
-(signoff/pending).
+* F8, `make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`,
+  which built every stage from committed files (synthesis to GDS, the
+  post-route ECO stage, the views) and ran the whole sign-off, the idle power
+  run and every own check: "SIGNOFF PASS gully_sched: 29 passed; not
+  applicable: frozen, antenna, levels, faults, record", and every own check
+  printed PASS. It took 4 h 55 min of wall time on a machine shared with two
+  other runs. No stage was restamped by hand.
+* F9, `signoff run signoff/gully_sched.toml --release` on F8's build, which
+  adds the release bars: mutants and coverage from the design's own bench
+  alone, and the record check of F8's figures against runs/signoff.csv.
+  @F9VERDICT@
+
+F8 started at e007c0d, which differs from the release commit only in the
+views, committed from R5, a twin build of the same commit; F8 then built
+views equal to them (runs/f8_release.rst). Signed off are every check of
+`signoff` and every own check below, with utilization_pct at 52.0% (utilization_pct; 52.05% in the floorplan check). Not signed off,
+and marked as estimates, are the power and IR drop figures, which rest on
+typical-only SRAM views and the specification's per-macro estimates.
 
 ## Targets and results
 
-All figures are from sign-off run F7 (fresh clone of ebd8c5a, `make signoff`
-from an empty build folder), recorded in runs/signoff.csv.
+All figures are from release run F8 (`make signoff` at e007c0d in the
+working checkout from an empty build folder), recorded in runs/signoff.csv,
+except where F9 is named.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +11.7 / +250.5 / +320.7 ps | F7, ebd8c5a |
-| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +981.1 / +1,045.6 / +1,082.4 ps | F7, ebd8c5a |
-| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +29.9 / +18.8 / +5.6 ps | F7, ebd8c5a |
-| Port register skew, core_clk | 5% of the period (58.8 ps) | 48.0 ps at SS (port_skew_ps and the clocks check) | F7, ebd8c5a |
-| Clock slew at TT | 60 ps | 39.8 ps | F7, ebd8c5a |
-| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 286 ps and 12.8 fF | F7, ebd8c5a |
-| Port buffers | every port | 0 ports meet logic directly | F7, ebd8c5a |
-| Router markers | 0 | 0 | F7, ebd8c5a |
-| DRC (kit deck) | no class beyond a stock block's | 0 judged, 34,920 markers in stock classes | F7, ebd8c5a |
-| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F7, ebd8c5a |
-| Static IR drop | 3% per rail | VDD 1.36% (9.5 mV), VSS 1.34% (9.4 mV) | F7, ebd8c5a |
-| Idle power | at most 15% of the workload's cell power | 13.85% (1.39 mW against 10.02 mW) | F7 and its idle run, ebd8c5a |
-| Power on the workload | | 73.8 mW, of which 63.8 mW macros (estimates) | F7, ebd8c5a |
-| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F7, ebd8c5a |
-| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches; 29 of 30 and 20 of 20; 22 of 22 | F7, ebd8c5a |
-| Equivalence, RTL, crossings, structure | pass | pass | F7, ebd8c5a |
-| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis, 91,994 placed | F7, ebd8c5a |
-| Utilization at floorplan | 52% | 51.3% of the core fixed at freeze (pending) | F7, ebd8c5a |
-| Outline | 1.4:1, die_area_um2 at most 32,400 | core 207.576 x 148.230 um, die 211.896 x 152.550 um, 32,325 um2 | F7, ebd8c5a |
-| SLVT share | at most 35% of cells | 10.31% | F7, ebd8c5a |
-| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 6.67%, 16.74%, 17.21% | F7, ebd8c5a |
-| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | F7, ebd8c5a |
-| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F7, ebd8c5a |
-| Reset X | no control output X after reset | 11 outputs known (reset_x) | F7, ebd8c5a |
-| Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 3.0 ps at SS and 4.1 ps at FF | F7, ebd8c5a |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +20.6 / +251.7 / +321.7 ps | F8 |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +977.7 / +1,042.6 / +1,080.8 ps | F8 |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +32.6 / +17.2 / +2.2 ps | F8 |
+| Port register skew, core_clk | 5% of the period (58.8 ps) | 41.5 ps at SS (clocks check; port_skew_ps 41.5 ps) | F8 |
+| Clock slew at TT | 60 ps | 51.7 ps | F8 |
+| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 294 ps and 15.4 fF | F8 |
+| Port buffers | every port | 0 ports meet logic directly; every buffer within 4.72 um of its pin (flow/check_floorplan.tcl on the final database) | F8 |
+| Router markers | 0 | 0 | F8 |
+| DRC (kit deck) | no class beyond a stock block's | 0 judged, 33,106 markers in 17 stock classes | F8 |
+| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F8 |
+| Static IR drop | 3% per rail | VDD 1.32% (9.2 mV), VSS 1.33% (9.3 mV) | F8 |
+| Idle power | at most 15% of the workload's cell power | 14.17% (1.42 mW against 10.02 mW) | F8 and its idle run |
+| Power on the workload | | 73.8 mW (estimate, typical-only SRAM views) | F8 |
+| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F8 |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches by the own bench alone; 29 of 30 and 20 of 20 (28 of 30 by the own bench alone); 22 of 22 | F8, F9 |
+| Equivalence, RTL, crossings, structure | pass | pass | F8 |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis | F8 |
+| Utilization at floorplan | 52% (51.5 to 52.5) | 52.0% (utilization_pct; 52.05% in the floorplan check) | F8 |
+| Outline | 1.4:1, die_area_um2 at most 32,400 | core 206.172 x 147.150 um, die 210.492 x 151.470 um, 31,883 um2 | F8 |
+| SLVT share | at most 35% of cells | 10.31% | F8 |
+| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.23%, 16.90%, 17.04% | F8 |
+| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | F8 |
+| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F8 |
+| Reset X | no control output X after reset | 11 outputs known (reset_x) | F8 |
+| Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.53 ps at SS and FF (views_check) | F8 |
+| Release bars | nothing open | @F9SHORT@ | F9 |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
 the design synthesizes to about 90,000. The filling unit alone takes about
 40% (see runs/s1_first_synthesis.rst). The locked limits plan 100,000 cells,
-which the design meets. Power and IR drop rest on typical-only SRAM views and
-the specification's per-macro estimates, so they are estimates.
+which the design meets.
 
 ## Closed and open
 
 Since F3, the design gained SRAM clock gates in the RTL and clock gates from
 synthesis on the enabled registers of both free clocks (runs/i1_idle_power.rst),
 a denser power grid over the bank columns (runs/r3_ir_breakdown.rst), gaps
-between stacked macros, buffers on the scan ports, slew and capacitance
-margins in the repair after global routing, a port register balance after the
-clock tree, and a post-route ECO stage (runs/e2_eco.rst, runs/e4_eco.rst)
-that times hold as sign-off does and routes every net again from the global
-route's guides. The clock gating change was reviewed on its own
-(doc/design_review.rst, CG-1 to CG-12). wrf_stuff and res_stream went back to
-forms of their Icarus rewrites that synthesize as the rtl check reads them
-(runs/r3_closure.rst). The timing models are written without the port load,
-which they had counted once more than a top does.
+between stacked macros, slew and capacitance margins in the repair after
+global routing, a port register balance after the clock tree, and a
+post-route ECO stage (runs/e2_eco.rst, runs/e4_eco.rst) that times hold as
+sign-off does and routes every net again from the global route's guides. The
+clock gating change was reviewed on its own (doc/design_review.rst, CG-1 to
+CG-12). wrf_stuff and res_stream went back to forms of their Icarus rewrites
+that synthesize as the rtl check reads them (runs/r3_closure.rst). The timing
+models are written without the port load, which they had counted once more
+than a top does.
 
-Open, in signoff/pending:
-
-* utilization_pct reads 51.3% against 52%. The outline stays fixed at RTL
-  freeze, where the frozen netlist filled 52.0%, and the synthesis gates took
-  the enable logic out of 1,246 registers since. The two requirements cannot
-  both hold, and the outline was kept. No attempt was made to raise the
-  figure.
+For release 1.0 the outline was derived again from the netlist as it
+synthesizes now, at 52% and 1.4:1 (core 206.172 x 147.150 um, die 210.492 x
+151.470 um), since the clock gates had left the netlist at 51.3% of the core
+derived at RTL freeze. The port buffers are now fixed beside their pins
+before global placement, at most 4.72 um from them in the final database
+(runs/r5_outline.rst). signoff/pending is empty.
 
 Seen and left:
 
-* 21 bits of ring_out_data (0 to 2, 4 to 20 and 32) have their output
-  buffers 48 to 60 um from their pins on the south edge, with up to 14.4 fF
-  and 1.9 kOhm of wire. Timing meets, but the Liberty models add a top's load
-  at the buffer and read these ports up to 3.0 ps (SS) and 4.1 ps (FF) early
-  at 5 fF. Flat timing with the netlist and SPEF is exact.
+* The ECO stage routes every net again (ECO_ROUTE = all). Its touched-net
+  mode, which a metal-only ECO after release needs, @ECO5@
+* Two mutants survive the release draw, which counts the design's own bench
+  alone (see Testing). One only clocks the idle filling unit, and the other
+  is proved equivalent by tests/formal/wrf_row_amount.sby.
 * The ECO's hold list comes from func mode only, since OpenROAD passes no
   clock edge through a gate's test enable held at 1. On this database
   sign-off's fast hold paths are the same in both modes.
-* Routing every net again in the ECO cost 1.9 ps of setup at SS in the
-  flow's report (+13.6 to +11.7 ps).
+* Hold at FF is +2.2 ps on ``scan_in[5]``, the block's worst, against +5.6
+  ps on an internal path in F7 (runs/f8_release.rst).
+* Sign-off's DRC deck ran on 71 of the die's 352 windows, which it draws
+  itself, and 33,106 markers lie in 17 rule classes that stock blocks break
+  too and that it does not judge.
+* The antenna, levels, faults and record checks of F8 are not applicable:
+  the kit has no antenna rules, no macro is a hardened block, no fault is
+  listed, and F8 wrote the record that F9 then compared against.
 
 ## Tools
 
@@ -159,10 +169,11 @@ threads, 6 sign-off jobs and one single-threaded step (CI_CORES,
 FLOW_THREADS). Each step prints its wall time as a `ci:` line. .ci/run
 installs what is missing and calls `make ci FLOW_THREADS=8`.
 
-On a clean clone of ebd8c5a with an empty HOME, CI took 877 s on the
-15-core build machine, beside a sign-off run at 12 threads (load 3 to 10).
-The flow took 778 s, the function checks 428 s beside it, and the early
-sign-off run and the floorplan check 67 s and 99 s after it.
+On a clean clone of e007c0d with an empty HOME, CI took 2,663 s on the
+15-core build machine, beside two flow runs at 12 threads (load up to 16).
+The flow took 2,375 s, the function checks 1,021 s beside it, and the early
+sign-off run and the floorplan check 142 s and 287 s after it. On the same
+machine with one run beside it, the CI of ebd8c5a took 877 s.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make cts`, `make grt`, `make route`, `make gds`, `make bench`,
@@ -171,13 +182,13 @@ Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 eco), `make views` with `make views-check` (the hand-off views), the own checks
 below, and `make signoff`, which rebuilds everything to GDS, runs the ECO
 stage, builds the views, and runs the whole sign-off, the idle power run and
-every own check. It took 1 h 59 min at FLOW_THREADS=12 from an empty build folder (F7, with
-CI beside it for its first 15 minutes) and runs outside CI. build/ may be a link to a folder outside the checkout. Every
+every own check. It took 1 h 59 min at FLOW_THREADS=12 from an empty build folder on a quiet
+machine (F7), and 4 h 55 min beside two other runs (F8), and runs outside CI. build/ may be a link to a folder outside the checkout. Every
 result is rebuilt from committed files, and a stage runs again only when the
 content of its inputs or its command changes. The thread count is part of the
 command, so `make signoff` must be given the FLOW_THREADS that built the
 stages, or they are built again. Runs repeat exactly at a fixed thread count
-(R4 equals R3).
+(R4 equals R3, and R5 equals F8).
 
 ## Own checks
 
@@ -217,7 +228,14 @@ enable. The other runs all eleven runs with only the SRAM gates forced open
 (tb/sram_gates_open.sv), so that a macro word used a cycle late reads as
 unknown. Extra benches do not count at a release, so the filling gate's
 enable held open survives a release's mutant draw, which the design's own
-bench judges alone.
+bench judges alone. That mutant only clocks the filling unit while it is
+idle, and every register there keeps its own enable in the RTL, so no port
+shows it. Moving the clock probes into the design's own bench was tried, and
+the sign-off design check refuses a bench that binds into the design
+("bench/inside: 5 places where the bench reaches inside the design"), so the
+probes stay in the extra bench. Without the extra benches the draw catches 28
+of 30 and 20 of 20 (bar 85% and 70%), with this mutant and the row-update
+mutant below as the survivors.
 
 The row-update mutant of wrf_stuff (its amount register loaded whatever
 s1_valid is) changes no reader of that register, which
