@@ -17,15 +17,15 @@ own views; F8's sign-off compared its views with them and found them equal
 e007c0d and 538c7b8, and no stage reads them. F8's netlists equal R5's
 (SHA-1 of base/6_final.v 133d7bfb10e2, eco/6_final.v 6c97261eea1b). Both
 runs and a CI run shared the 15 cores for most of the time (load 16 to
-24), so F8 took @F8TIME@ of wall time at most @F8MEM@, against 1 h 59 min for F7
+24), so F8 took 4 h 55 min of wall time at most 17.8 GB (largest process, ``/usr/bin/time -v``), against 1 h 59 min for F7
 on a quiet machine.
 
 Verdicts::
 
    SIGNOFF PASS gully_sched: 29 passed; not applicable: frozen, antenna, levels, faults, record
    PASS idle_power_pct (14.17%), stack_shapes, slvt_pct, strap_share_pct, utilization_pct (52.0),
-        port_skew_ps, scan_shift, reset_x, check_floorplan (@FPCHECK@), views_check
-   @F9LINE@
+        port_skew_ps, scan_shift, reset_x, check_floorplan (42 of 42), views_check
+   SIGNOFF PASS gully_sched: 30 passed; not applicable: frozen, antenna, levels, faults   (F9, --release)
 
 The sign-off report's items are in runs/f8_report_excerpt.txt.
 
@@ -86,7 +86,7 @@ F7 against F8
      - 4.72 um (scan_out[7]), final database
    * - View check, clock-to-output against flat timing
      - 3.0 ps at SS, 4.1 ps at FF
-     - @VIEWSCO@
+     - 0.53 ps at SS and FF
 
 Port paths
 ==========
@@ -104,4 +104,28 @@ only the worst path of each check, so no other port path can be compared.
 F9: the release bars
 ====================
 
-@F9TEXT@
+F9 is ``signoff run signoff/gully_sched.toml --release -j 12 --out
+build/signoff/release`` on F8's build at 538c7b8, with runs/signoff.csv as
+F8 wrote it. It ended::
+
+   SIGNOFF PASS gully_sched: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Against F8 it judged three things more (runs/f9_report_excerpt.txt):
+
+* Mutants and coverage count the design's own bench alone, without the two
+  extra benches. Mutants: 28 of 30 caught over all modules (bar 85%) and 20 of
+  20 in control logic (bar 70%), where F8 with the extra benches caught 29 of
+  30. The survivors are the row-update mutant of wrf_stuff (proved equivalent
+  by tests/formal/wrf_row_amount.sby, which sign-off does not read) and the
+  filling gate's enable held open. That one only clocks the idle filling
+  unit, whose registers keep their own enables, so no port shows it, and the
+  clock probes that catch it cannot move into the design's own bench: with
+  tb/clock_watch.sv in the bench, sign-off's design check failed with
+  "bench/inside: 5 places where the bench reaches inside the design". It
+  stays a listed survivor. Coverage: 100% of lines and branches by the own
+  bench alone.
+* The record check compared 16 of F8's figures with runs/signoff.csv and
+  found every one within 2% (18 of 18 items).
+* The lock check passed, as in F8, since both ran in the working checkout.
+
+Nothing was open: signoff/pending is empty.

@@ -391,6 +391,16 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - as F8
      - as F8
      - f8_release.rst
+   * - E6
+     - 538c7b8, with trial changes to the ECO stage
+     - touched-net ECO route on the released database, 3 hold buffers at a 10 ps margin: 779 nets routed, 0 markers; stopped on a script error before its report
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - e6_touched_eco.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -25,8 +25,9 @@ on M7 (three straps of each rail in every 20 um).
 
 ## Status
 
-Release 1.0 is commit @COMMIT@. It is signed off by two runs in the working
-checkout, with build/ a link to a fresh, empty folder:
+Release 1.0 is commit 538c7b8 (design, flow and views); the commits after it
+add run records and documents only. It is signed off by two runs in the
+working checkout, with build/ a link to a fresh, empty folder:
 
 * F8, `make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`,
   which built every stage from committed files (synthesis to GDS, the
@@ -38,13 +39,14 @@ checkout, with build/ a link to a fresh, empty folder:
 * F9, `signoff run signoff/gully_sched.toml --release` on F8's build, which
   adds the release bars: mutants and coverage from the design's own bench
   alone, and the record check of F8's figures against runs/signoff.csv.
-  @F9VERDICT@
+  It ended "SIGNOFF PASS gully_sched: 30 passed; not applicable: frozen,
+  antenna, levels, faults".
 
 F8 started at e007c0d, which differs from the release commit only in the
 views, committed from R5, a twin build of the same commit; F8 then built
 views equal to them (runs/f8_release.rst). Signed off are every check of
-`signoff` and every own check below, with utilization_pct at 52.0% (utilization_pct; 52.05% in the floorplan check). Not signed off,
-and marked as estimates, are the power and IR drop figures, which rest on
+`signoff` and every own check below, utilization_pct among them at 52.0%.
+Not signed off, and marked as estimates, are the power and IR drop figures, which rest on
 typical-only SRAM views and the specification's per-macro estimates.
 
 ## Targets and results
@@ -80,7 +82,7 @@ except where F9 is named.
 | Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F8 |
 | Reset X | no control output X after reset | 11 outputs known (reset_x) | F8 |
 | Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.53 ps at SS and FF (views_check) | F8 |
-| Release bars | nothing open | @F9SHORT@ | F9 |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) | F9 |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
@@ -113,7 +115,11 @@ before global placement, at most 4.72 um from them in the final database
 Seen and left:
 
 * The ECO stage routes every net again (ECO_ROUTE = all). Its touched-net
-  mode, which a metal-only ECO after release needs, @ECO5@
+  mode, which a metal-only ECO after release needs, stops on pins without
+  access (DRT-1231) far from the edits. A trial on the released database
+  that also reroutes the kept nets whose wires meet a pin away from its
+  access points (761 nets) routed clean, but it did not end in time and is
+  not in the flow (runs/e6_touched_eco.rst).
 * Two mutants survive the release draw, which counts the design's own bench
   alone (see Testing). One only clocks the idle filling unit, and the other
   is proved equivalent by tests/formal/wrf_row_amount.sby.
