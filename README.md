@@ -118,8 +118,8 @@ Seen and left:
   mode, which a metal-only ECO after release needs, stops on pins without
   access (DRT-1231) far from the edits. A trial on the released database
   that also reroutes the kept nets whose wires meet a pin away from its
-  access points (761 nets) routed clean, but it did not end in time and is
-  not in the flow (runs/e6_touched_eco.rst).
+  access points (761 nets) routed clean and changed the wires of 595 nets,
+  keeping all others, but it is not in the flow (runs/e6_touched_eco.rst).
 * Two mutants survive the release draw, which counts the design's own bench
   alone (see Testing). One only clocks the idle filling unit, and the other
   is proved equivalent by tests/formal/wrf_row_amount.sby.
