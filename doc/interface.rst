@@ -300,6 +300,14 @@ Report in the frame-sync cycle
    and cycle 1 cannot both take a report, since ``rpt_ready`` is low after a
    taken report.
 
+Saturation at a frame sync
+   A report taken in cycle 0 that saturates a counter sets FRAME_SATURATED
+   for the ending frame, from cycle 3. One taken in cycle 1 sets it for the
+   next frame only, so it reads 1 from cycle 3 of the next frame sync. A frame
+   whose set saw no saturation reads 0 from cycle 3, even after a saturated
+   one. An overrun or a skipped frame renews the bit like any other frame
+   sync, from the set that was frozen.
+
 Two reports to one word
    Reports to the two counters of one word, or to one counter, taken two
    cycles apart (the closest allowed) add up exactly, since the second read
@@ -349,11 +357,25 @@ Core reset in mid-transfer
    by the ring side after the reset, and the core takes the set again once the
    next transfer arrives. The ring keeps forwarding and answering.
 
+Status read after a core reset
+   The ring keeps its last status copy through a core reset, so a STATUS read
+   in the first ring cycle after ``core_rst_n`` rises returns the old
+   SATURATED and FRAME_SATURATED. The core's status handshake waits 33 cycles
+   after its internal reset ends and then sends the reset values, which reach
+   the ring copy within four ring cycles of the request. At the specified
+   clocks every read taken on the tenth rising edge of ``ring_clk`` after
+   ``core_rst_n`` rises, or later, returns 0 in bits 0 and 2.
+
 Ring reset in mid-transfer
    A word in the node is dropped, ``ring_out_valid`` is low from the third
    ``ring_clk`` edge after ``ring_rst_n`` falls, and the registers return to
    their reset values. A set transfer in flight is dropped on the core side
    without a capture, so the core keeps the set it has and keeps running.
+   The status copies return to 0 with the rest, and a STATUS read taken on
+   the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the first
+   word answered) returns 0. The core's values come back
+   with the next status transfer, and every read taken on the tenth rising
+   edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, returns them.
 
 First cycle after each reset
    The internal reset of a domain is released from the fourth rising edge of

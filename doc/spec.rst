@@ -201,6 +201,32 @@ A report taken in the frame-sync cycle belongs to the frame that is ending.
 Its write lands in cycle 2, and the sums start in cycle 3, so the sums always
 see it.
 
+FRAME_SATURATED (STATUS bit 2, from release 1.1) says whether the demand of
+the frame that just ended was clipped. It is 1 when a counter of the set
+frozen at the latest frame sync reached 65,535 while that set collected
+reports, and 0 when none did. The event is the one that sets SATURATED, so a
+single report whose sum is exactly 65,535 sets it too. An in-frame flag
+collects the event for every write to the collecting set. On the rising edge
+that ends cycle 2 the flag, together with the write of a cycle-0 report that
+lands in cycle 2, is copied into FRAME_SATURATED, and the flag starts again
+for the new frame. The bit therefore changes only on that edge and holds for
+the whole frame. Every frame sync freezes a set, whether it is then
+decomposed, abandoned by an overrun or skipped, so the bit is renewed at every
+frame sync. A core reset clears the bit and the flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report taken in
+     - Its write lands in
+     - Counted in FRAME_SATURATED from cycle 3 of
+   * - cycle 0 of frame sync N
+     - the set frozen at N (cycle 2)
+     - frame sync N
+   * - cycle 1 of frame sync N, or later
+     - the set active from N
+     - frame sync N + 1
+
 After a core reset the four macros are cleared in parallel (256 cycles), and
 ``rpt_ready`` stays low until the clear is done. A frozen set is cleared in the
 background after the filling has read it, or at once if it is not decomposed.
@@ -565,9 +591,10 @@ Registers
    * - 0x10
      - STATUS
      - RO
-     - 1:0
+     - 2:0
      - 0
-     - bit 0 SATURATED (sticky until core reset), bit 1 SET_TAKEN
+     - bit 0 SATURATED (sticky until core reset), bit 1 SET_TAKEN, bit 2
+       FRAME_SATURATED (the set frozen at the latest frame sync saturated)
    * - 0x11
      - FRAMES
      - RO
@@ -640,6 +667,12 @@ own reset, and a frame sync before that is counted as skipped. STATUS and the
 counters are copied to the ring the same way in the other direction, so a read
 returns a copy at most a few ring cycles old (about 10 ring cycles).
 
+The status transfer is one 115-bit word. Bits 113:0 carry the fields of
+release 1.0 in their released places (SATURATED in bit 0, SET_TAKEN in bit 1,
+FRAMES from bit 2 up to START_WAVE in bits 113:109), and FRAME_SATURATED is
+appended as bit 114. A read of STATUS returns bits 114, 1 and 0 of the word as
+its bits 2, 1 and 0, and every other read is as in release 1.0.
+
 Errors and mode changes
 =======================
 
@@ -659,7 +692,9 @@ Skipped frame
    skipped the same way.
 
 Saturation
-   A counter that reaches 65,535 stays there and sets SATURATED.
+   A counter that reaches 65,535 stays there and sets SATURATED. It also
+   sets the in-frame flag, and so FRAME_SATURATED for the frame whose set it
+   was collected in.
 
 Residual back-pressure
    ``res_ready`` low stalls the stream. The decomposition of the next frame is
@@ -671,7 +706,9 @@ Core reset alone
    unterminated stream, and ``rpt_ready`` low until the 256-cycle clear. The
    ring keeps forwarding and answering from its own registers, and the core
    gets the set again within one transfer once its reset ends. Status copies
-   on the ring keep their last values until the core sends new ones.
+   on the ring keep their last values until the core sends new ones, so a
+   read soon after the reset returns the old SATURATED and FRAME_SATURATED
+   (the interface document gives the cycles).
 
 Ring reset alone
    The ring registers return to their reset values and SET_VALID is cleared,
