@@ -10,7 +10,10 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-# The final database is the post-route ECO's (flow/eco.mk).
+include flow/eco_r11.mk
+
+# The final database of release 1.0 is the post-route ECO's (flow/eco.mk),
+# that of release 1.1 the ECO's of flow/eco_r11.mk.
 FINAL_RESULTS = $(ECO_RESULTS)
 VIEWS_RESULTS = $(FINAL_RESULTS)
 include flow/views.mk
@@ -40,8 +43,11 @@ bench:
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+RESET_X_OUT ?= build/reset_x
+RESET_X_FLAGS ?=
+
 reset-x:
-	FLOW_HOME=$(FLOW_HOME) python3 checks/reset_x.py --out build/reset_x
+	FLOW_HOME=$(FLOW_HOME) python3 checks/reset_x.py --out $(RESET_X_OUT) $(RESET_X_FLAGS)
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
@@ -50,7 +56,7 @@ mutants:
 # The function checks run beside the flow, which stops at global placement.
 # The CI machine's core count is not known, so we size for 15 cores: the
 # flow's threads, one sign-off run's jobs and one single-threaded step.
-.PHONY: ci-checks ci-flow function ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
+.PHONY: ci-checks ci-flow function function-r11 ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
 
 CI_CORES ?= 15
 CI_JOBS = 3
@@ -64,13 +70,17 @@ timed = start=$$(date +%s); $(1); status=$$?; \
 ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: early check-place function ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
+ci-checks: early check-place function function-r11 ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
 
 ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount: ci-%:
 	$(call timed,$(MAKE) --no-print-directory $*)
 
 function:
 	$(call timed,$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function)
+
+# Release 1.1's function checks on the patched sources
+function-r11: r11-sources
+	$(call timed,$(SIGNOFF) run $(R11_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/r11_function)
 
 # ORFS is handed several goals at once in each stage, and under a parallel
 # make they would run side by side, so the flow gets a serial make.
@@ -87,23 +97,38 @@ check-place: ci-flow
 	$(call timed,$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(CI_ODB) PLACEMENT_STAGE=global)
 
 # Everything, outside CI
-# The hand-off views, the whole sign-off run (which compares the committed
-# views with the built ones), the idle power check on the same netlist and
-# parasitics, and our own checks on the final database. A failure anywhere
+# Release 1.0 and then release 1.1 (flow/eco_r11.mk): for each, the hand-off
+# views, the whole sign-off run, the idle power check on the same netlist
+# and parasitics, and our own checks on its final database. Release 1.1's
+# sign-off compares the committed views with its own. A failure anywhere
 # fails the target, after every check has run.
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv.
 IDLE_CONFIG := signoff/gully_sched_idle.toml
 SIGNOFF_FLAGS ?=
+R11_VIEWS = build/r11/views
+R11_CHECKS = CHECK_GDS=$(R11_RESULTS)/6_final.gds CHECK_FINAL_ODB=$(R11_RESULTS)/6_final.odb \
+  CHECK_CTS_ODB=$(R11_RESULTS)/6_final.odb CHECK_SPEF=$(R11_RESULTS)/6_final.spef \
+  SCAN_NETLIST=$(R11_RESULTS)/6_final.v SCAN_CHAINS=$(R11_RESULTS)/scan_chains.txt \
+  PLACED_ODB=$(R11_RESULTS)/6_final.odb VIEWS_RESULTS=$(R11_RESULTS) VIEWS_OUT=$(R11_VIEWS) \
+  RESET_X_OUT=build/r11/reset_x RESET_X_FLAGS="$(addprefix --rtl-override $(R11_SOURCES)/rtl/,$(R11_RTL_CHANGED))"
+R11_RTL_CHANGED = $(notdir $(RTL_FILES))
+R10_CHECKS = CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef
 
-signoff: eco
+signoff: eco r11
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(SIGNOFF) run $(IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
 	for check in own-checks scan-shift reset-x check-floorplan views-check; do \
-	  $(MAKE) --no-print-directory $$check CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb \
-	    CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
+	  $(MAKE) --no-print-directory $$check $(R10_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory views $(R11_CHECKS) || status=1; \
+	$(SIGNOFF) run $(R11_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r11_full || status=1; \
+	$(SIGNOFF) run $(R11_IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/r11_idle || status=1; \
+	python3 checks/idle_power.py $(SIGNOFF_OUT)/r11_full/report.json $(SIGNOFF_OUT)/r11_idle/report.json || status=1; \
+	for check in own-checks scan-shift reset-x check-floorplan views-check; do \
+	  $(MAKE) --no-print-directory $$check $(R11_CHECKS) || status=1; \
 	done; \
 	exit $$status
 
@@ -155,6 +180,9 @@ formal-wrf-row-amount:
 	sby -f tests/formal/wrf_row_amount.sby -d build/formal/wrf_row_amount
 
 .PHONY: scan-shift
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
 scan-shift:
-	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(FINAL_RESULTS)/6_final.v) \
-	  --chains $(FLOW_RESULTS)/scan_chains.txt
+	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(SCAN_NETLIST)) \
+	  --chains $(SCAN_CHAINS)

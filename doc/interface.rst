@@ -361,8 +361,9 @@ Status read after a core reset
    The ring keeps its last status copy through a core reset, so a STATUS read
    in the first ring cycle after ``core_rst_n`` rises returns the old
    SATURATED and FRAME_SATURATED. The core's status handshake waits 33 cycles
-   after its internal reset ends and then sends the reset values, which reach
-   the ring copy within four ring cycles of the request. At the specified
+   after its internal reset ends and then sends the status as it stands, with
+   bits 0 and 2 at 0, which reaches the ring copy within four ring cycles of
+   the request. At the specified
    clocks every read taken on the tenth rising edge of ``ring_clk`` after
    ``core_rst_n`` rises, or later, returns 0 in bits 0 and 2.
 
@@ -371,9 +372,8 @@ Ring reset in mid-transfer
    ``ring_clk`` edge after ``ring_rst_n`` falls, and the registers return to
    their reset values. A set transfer in flight is dropped on the core side
    without a capture, so the core keeps the set it has and keeps running.
-   The status copies return to 0 with the rest, and a STATUS read taken on
-   the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the first
-   word answered) returns 0. The core's values come back
+   The status copies return to 0 with the rest, and a STATUS read in the
+   first word answered after the reset returns 0. The core's values come back
    with the next status transfer, and every read taken on the tenth rising
    edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, returns them.
 

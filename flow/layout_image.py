@@ -29,6 +29,9 @@ OTHER_COLOUR = 0xb0b0b0
 MACRO_COLOUR = 0x404040
 STRAPS = [("M6", 0xa8bad6, "M6 straps"), ("M7", 0x5a7cb0, "M7 straps")]
 
+MARK_COLOUR = 0xff0000
+MARK_UM = 1.5
+
 WIDTH_PX = 900
 TEXT_UM = 5.0
 ROW_UM = 8.4
@@ -88,7 +91,7 @@ def assign_units(cells):
     return units
 
 
-def main(boxes_path, png_path, database):
+def main(boxes_path, png_path, database, marked=(), mark_label=""):
     die, cells, macros, straps = read_boxes(boxes_path)
     units = assign_units(cells)
 
@@ -101,6 +104,7 @@ def main(boxes_path, png_path, database):
     macro_layer = layout.layer(2, 0)
     strap_layers = {name: layout.layer(3 + index, 0) for index, (name, _, _) in enumerate(STRAPS)}
     text_layer = layout.layer(8, 0)
+    mark_layer = layout.layer(7, 0)
 
     top.shapes(die_layer).insert(die)
     for (_, box, _), unit in zip(cells, units):
@@ -109,6 +113,14 @@ def main(boxes_path, png_path, database):
         top.shapes(macro_layer).insert(box)
     for layer_name, box in straps:
         top.shapes(strap_layers[layer_name]).insert(box)
+
+    # Marked cells are drawn larger than they are, so that they show
+    marked = {name.replace("\\", "") for name in marked}
+    found = [box for name, box, _ in cells if name.replace("\\", "") in marked]
+    if len(found) != len(marked):
+        sys.exit(f"layout_image: {len(marked) - len(found)} marked cells are not in the database")
+    for box in found:
+        top.shapes(mark_layer).insert(box.enlarged(MARK_UM, MARK_UM))
 
     # Legend east of the die
     generator = db.TextGenerator.default_generator()
@@ -119,6 +131,8 @@ def main(boxes_path, png_path, database):
         entries.append((other_layer, "other cells"))
     entries.append((macro_layer, "SRAM macros"))
     entries += [(strap_layers[name], label) for name, _, label in reversed(STRAPS)]
+    if marked:
+        entries.append((mark_layer, mark_label))
     legend_x = die.right + 6.0
     legend_top = die.top - (die.height() - ROW_UM * len(entries)) / 2
     legend_right = legend_x
@@ -158,6 +172,7 @@ def main(boxes_path, png_path, database):
     add(macro_layer, MACRO_COLOUR, 0x000000)
     for name, colour, _ in STRAPS:
         add(strap_layers[name], colour, colour)
+    add(mark_layer, MARK_COLOUR, 0x000000)
     add(text_layer, 0x000000, 0x000000)
 
     view.max_hier()
@@ -179,6 +194,10 @@ def add_comment(png_path, text):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: layout_image.py BOXES PNG DATABASE")
-    main(sys.argv[1], sys.argv[2], os.path.basename(sys.argv[3]))
+    if len(sys.argv) not in (4, 6):
+        sys.exit("usage: layout_image.py BOXES PNG DATABASE [MARK_FILE LABEL]")
+    names = []
+    if len(sys.argv) == 6:
+        with open(sys.argv[4]) as mark_file:
+            names = [line.split()[0] for line in mark_file if line.strip() and not line.startswith("#")]
+    main(sys.argv[1], sys.argv[2], os.path.basename(sys.argv[3]), names, sys.argv[5] if names else "")
