@@ -12,17 +12,17 @@ ORFS_R11 = $(ORFS) FLOW_VARIANT=$(R11_VARIANT) DESIGN_JSON=$(abspath $(R11_DESIG
 R11_RELEASED_SOURCES = design.json $(shell find rtl tb model tests/cases -type f \
   -not -path '*__pycache__*' -not -path '*.pytest_cache*' | sort)
 
-.PHONY: r11-sources r11-synth r11-netlist-check r11 r11-picture
+.PHONY: r11-sources r11-synth r11-netlist-check r11 r11-picture r11-wire-diff
 
 r11-sources:
 	$(FLOW_STAGE) r11_sources $(FLOW_STAMPS) $(R11_DESIGN_JSON) \
 	  eco/apply.py $(sort $(wildcard eco/*.patch)) $(R11_RELEASED_SOURCES) -- \
 	  python3 eco/apply.py --out $(R11_SOURCES)
 
-# The release's synthesis script on the patched RTL
+# The release's synthesis script on the patched RTL, which alone it reads
 r11-synth: r11-sources platform
 	$(FLOW_STAGE) r11_yosys $(FLOW_STAMPS) $(R11_RESULTS)/1_2_yosys.v \
-	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(FLOW_STAMPS)/r11_sources flow/config.mk \
+	  $(PLATFORM_STAMPS)/$(notdir $(FLOW_PLATFORM)) $(addprefix $(R11_SOURCES)/,$(RTL_FILES)) flow/config.mk \
 	  flow/synth.tcl flow/sdffe_map.v -- \
 	  $(ORFS_R11) do-yosys-canonicalize do-yosys
 
@@ -75,3 +75,12 @@ r11-picture:
 	  openroad -no_init -no_splash -threads 1 -exit flow/layout_image.tcl
 	$(PYTHON_EXE) flow/layout_image.py build/r11/picture/boxes.txt runs/r11_layout.png \
 	  $(R11_RESULTS)/6_final.odb $(R11_RESULTS)/6_1_r11_added.txt "cells added by the release 1.1 ECO"
+
+# Nets whose wires the ECO changed, from DEFs of both final databases
+r11-wire-diff:
+	mkdir -p build/r11/wires
+	for release in eco r11; do \
+	  ODB=$(FLOW_WORK)/results/asap7/gully_sched/$$release/6_final.odb DEF=build/r11/wires/$$release.def \
+	    openroad -no_init -no_splash -threads 1 -exit flow/write_def.tcl || exit 1; \
+	done
+	python3 flow/wire_diff.py build/r11/wires/eco.def build/r11/wires/r11.def --list build/r11/wires/changed.txt

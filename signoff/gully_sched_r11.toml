@@ -63,4 +63,5 @@ plusargs = ["+test=workload +case=build/r11/src/tests/cases/workload.txt",
             "+test=registers +case=build/r11/src/tests/cases/extremes.txt",
             "+test=directed +case=build/r11/src/tests/cases/directed.txt",
             "+test=random +case=build/r11/src/tests/cases/random_1.txt",
-            "+test=random +case=build/r11/src/tests/cases/random_2.txt"]
+            "+test=random +case=build/r11/src/tests/cases/random_2.txt",
+            "+test=frame_saturated +case=build/r11/src/tests/cases/saturation.txt"]
