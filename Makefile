@@ -56,7 +56,7 @@ mutants:
 # The function checks run beside the flow, which stops at global placement.
 # The CI machine's core count is not known, so we size for 15 cores: the
 # flow's threads, one sign-off run's jobs and one single-threaded step.
-.PHONY: ci-checks ci-flow function function-r11 ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
+.PHONY: ci-checks ci-flow function function-r11 eco-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
 
 CI_CORES ?= 15
 CI_JOBS = 3
@@ -70,13 +70,19 @@ timed = start=$$(date +%s); $(1); status=$$?; \
 ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: early check-place function function-r11 ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
+ci-checks: early check-place function function-r11 eco-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
 
 ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount: ci-%:
 	$(call timed,$(MAKE) --no-print-directory $*)
 
 function:
 	$(call timed,$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function)
+
+# Hand-placed mutants of the release 1.1 ECO
+ECO_MUTANT_JOBS ?= 6
+
+eco-mutants:
+	$(call timed,python3 checks/eco_mutants.py -j $(ECO_MUTANT_JOBS) --out build/eco_mutants)
 
 # Release 1.1's function checks on the patched sources
 function-r11: r11-sources

@@ -53,6 +53,8 @@ R11_HOLD_ENV = ECO_ODB=$(abspath $(R11_RESULTS))/6_0_r11_patched.odb \
 R11_FINAL_HOLD_ENV = ECO_ODB=$(abspath $(R11_RESULTS))/6_final.odb \
   ECO_SPEF=$(abspath $(R11_RESULTS))/6_final.spef ECO_SDC=$(abspath constraints/gully_sched.sdc) \
   ECO_HOLD_MARGIN=0 ECO_TARGETS=$(R11_FINAL_HOLD)
+R11_ACCESS = $(R11_RESULTS)/6_1_r11_access.txt
+R11_RETRY = $(R11_RESULTS)/6_1_r11.retry
 r11_run = $(ORFS_R11) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) run
 
 r11: eco r11-synth
@@ -60,10 +62,12 @@ r11: eco r11-synth
 	  $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/r11_yosys $(FLOW_SETTINGS) flow/eco_r11_patch.tcl \
 	  flow/eco_r11.tcl flow/eco_route_touched.tcl flow/eco_hold_targets.tcl flow/eco_r11.mk -- \
 	  sh -c "rm -f $(addprefix $(R11_RESULTS)/,6_0_r11_patched.odb 6_1_fill.odb 6_final.odb 6_final.gds \
-	      scan_chains.txt) $(R11_HOLD_TARGETS) $(R11_FINAL_HOLD) && \
+	      scan_chains.txt) $(R11_ACCESS) $(R11_RETRY) $(R11_HOLD_TARGETS) $(R11_FINAL_HOLD) && \
 	    $(R11_ENV) $(call r11_run,eco_r11_patch,6_0_r11_patch) && \
 	    $(R11_HOLD_ENV) $(call r11_run,eco_hold_targets,6_0_r11_hold) && \
-	    $(R11_ENV) $(call r11_run,eco_r11,6_1_r11_route) && \
+	    { $(R11_ENV) $(call r11_run,eco_r11,6_1_r11_route) || \
+	      { test -f $(R11_RETRY) && $(R11_ENV) $(call r11_run,eco_r11,6_1_r11_route_2); } || \
+	      { test -f $(R11_RETRY) && $(R11_ENV) $(call r11_run,eco_r11,6_1_r11_route_3); }; } && \
 	    $(ORFS_R11) do-6_report do-gds && \
 	    $(R11_FINAL_HOLD_ENV) $(call r11_run,eco_hold_targets,6_2_r11_hold) && \
 	    cat $(R11_FINAL_HOLD)"

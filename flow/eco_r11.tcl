@@ -32,6 +32,28 @@ foreach net [$block getNets] {
   }
 }
 
+# Mark a net for the global router, which takes a reconnected pin as a change
+proc mark_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# The patch's nets are changes for the incremental global route
+global_route -start_incremental
+set channel [open $::env(RESULTS_DIR)/6_0_r11_touched.txt]
+set patched [lsort -unique [split [string trim [read $channel]] \n]]
+close $channel
+foreach name $patched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_r11: no net $name"
+  }
+  mark_net $net
+}
+
 # Hold buffers
 # The endpoints come from a session that timed the patched database as
 # sign-off does (flow/eco_hold_targets.tcl). Each gets one buffer ahead of
@@ -70,9 +92,7 @@ foreach inst $locked {
 check_placement
 
 # Touched nets: those the patch changed and those the buffers split
-set channel [open $::env(RESULTS_DIR)/6_0_r11_touched.txt]
-set touched [lsort -unique [split [string trim [read $channel]] \n]]
-close $channel
+set touched $patched
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -101,9 +121,17 @@ foreach name $new_cells {
 }
 close $channel
 
-# Route of the touched nets, every other wire kept (flow/eco_route_touched.tcl)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_r11.rpt
+
+# Route of the touched nets, every other wire kept (flow/eco_route_touched.tcl).
+# A stop on a pin without access lists its net and exits with code 3, and
+# the stage runs this script again.
+set eco_touched_nets $touched
+set eco_new_cells $new_cells
+set eco_access_file $::env(RESULTS_DIR)/6_1_r11_access.txt
+set eco_retry_file $::env(RESULTS_DIR)/6_1_r11.retry
+set eco_drc_report $::env(REPORTS_DIR)/6_1_r11_drc.rpt
 source [file join [file dirname [info script]] eco_route_touched.tcl]
-eco_route_touched $touched $new_cells
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
