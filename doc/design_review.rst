@@ -361,3 +361,100 @@ fix now in place.
      - None until measured.
      - idle power check of ``make signoff`` (28.9% in F2)
      - closed: idle_power_pct 13.86% in F4 (runs/i1_idle_power.rst)
+
+Release 1.1 review (FRAME_SATURATED)
+====================================
+
+Release 1.1 adds STATUS bit 2, FRAME_SATURATED, as an ECO on the routed
+database of release 1.0. The plan of the change was read once by a reviewer
+who had no part in it, with the requirements, the plan and the released
+documents and RTL. The findings below are the cases that reading found,
+each with the fix now in the patch, the flow or the documents. Bench runs are
+those of the patched bench (``frame_saturated`` is its twelfth run), and
+E7, F10 and F11 are the run records under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - ECO-1
+     - The status bus is {START_WAVE, ..., FRAMES, SET_TAKEN, SATURATED}.
+       A bit appended at 114 and read as bits 2:0 returns FRAMES bit 0,
+       which toggles every frame, and a bit inserted at 2 moves every field
+       (113 holding registers and ring bits 0 to 28 rewired).
+     - high
+     - The bit is appended as bus bit 114, and STATUS reads bits 114, 1
+       and 0 of the bus.
+     - STATUS reads over clean and saturated frames in ``frame_saturated``
+       and the status poller of every run; the ECO's cells and nets (E7)
+     - STATE_ECO1
+   * - ECO-2
+     - The core-reset test expected 0 in the first ring cycle after the
+       reset, but the ring keeps its copy until the core sends a new one,
+       32 core cycles after the reset plus the synchronizer.
+     - high
+     - The interface document states that the first read returns the last
+       copy, and that bits 0 and 2 read 0 from the tenth ring edge after
+       ``core_rst_n`` rises.
+     - ``frame_saturated``: 16 core resets after saturated frames, a read
+       on every ring edge
+     - STATE_ECO2
+   * - ECO-3
+     - Copying the flag's input cone would copy the eight add-and-detect
+       circuits (over 250 cells) and load all 128 macro output nets in the
+       one-cycle read-add-write path.
+     - high
+     - The ECO takes the event from the released nets that feed SATURATED's
+       next state and adds only the gates beyond them.
+     - cells_added and nets_rerouted of F10, setup on the report path
+     - STATE_ECO3
+   * - ECO-4
+     - The frozen placement check counts a removed cell, and a resized
+       released cell can move or fail to legalize with every released cell
+       locked.
+     - high
+     - Every released cell is LOCKED, repair adds buffers only, and the
+       frozen table's except list names each added flop and removed gate.
+     - frozen check of F10
+     - STATE_ECO4
+   * - ECO-5
+     - The released ECO stage routes every net and takes its hold targets
+       from the base database, which has none of the new paths (a short
+       scan path into a new flop's SI).
+     - high
+     - The release 1.1 stage has its own scripts: patch, place, hold
+       targets timed on the patched database, buffers, legalization, one
+       route of the touched nets, fill and GDS. flow/eco.tcl and
+       flow/eco.mk stay as released.
+     - nets whose wires changed (E7), hold in both modes at sign-off (F10)
+     - STATE_ECO5
+   * - ECO-6
+     - A single report that sums to exactly 65,535 sets SATURATED although
+       nothing was lost, and the first definition of the bit differed.
+     - low
+     - The bit is set by the same event, a counter reaching 65,535.
+     - ``frame_saturated``: sums of 65,534, 65,535 and above
+     - STATE_ECO6
+   * - ECO-7
+     - A reset on the holding register's new bit would let a core reset in
+       mid-transfer deliver bits 0 and 2 from different snapshots.
+     - low
+     - The new holding bit follows the register's released form, without a
+       reset.
+     - ``frame_saturated``: core resets stepped across the status transfer
+       (13 of 17 fall in mid-transfer), bits 0 and 2 change together
+     - STATE_ECO7
+   * - ECO-8
+     - The new core_clk holding flop sits beside ring_node, whose nearest
+       chain is on ring_clk.
+     - low
+     - Each new flop joins the chain of the nearest scan flop of its own
+       clock port.
+     - crossings check of F10 and scan_shift on the ECO netlist
+     - STATE_ECO8

@@ -264,6 +264,24 @@ SET_VALID set (3). The copy takes the set from the next frame sync on, as long
 as the COMMIT response left the ring at least 16 ring cycles before that frame
 sync.
 
+From release 1.1, STATUS (0x10) has a third bit. Bit 2, FRAME_SATURATED, is 1
+when a counter of the demand set frozen at the latest frame sync reached
+65,535, so firmware can tell which frame's demand was clipped and scale that
+frame's residual accounting. Bit 0, SATURATED, keeps its meaning and stays set
+until a core reset. The core renews bit 2 on the edge that ends cycle 2 of
+every frame sync, and the ring copy follows within about 10 ring cycles, so
+a read 25 ring cycles or more after a frame sync returns the bit for the
+frame that sync ended. A report taken in the frame-sync cycle counts for the
+ending frame. Every other register reads as in release 1.0.
+
+The ring keeps its status copy through a core reset. A STATUS read in the
+first ring cycle after ``core_rst_n`` rises still returns the old bits 0 and
+2, and reads taken from the tenth rising edge of ``ring_clk`` after the pin
+rises return 0 in both. A ring reset clears the copy, so the first word
+answered after it (the fifth ring edge) reads 0, and the core's values are
+back in reads from the tenth ring edge after ``ring_rst_n`` rises. Firmware
+that checks STATUS after either reset should wait those ten ring cycles.
+
 Residual stream
 ===============
 

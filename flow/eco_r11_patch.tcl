@@ -1,17 +1,26 @@
 # Release 1.1 patch: FRAME_SATURATED on the routed database of release 1.0
 
-source $::env(SCRIPTS_DIR)/util.tcl
-if {[env_var_exists_and_non_empty PLATFORM_TCL]} {
-  source $::env(PLATFORM_TCL)
-}
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# On its own the script writes the patched database for the hold session.
+# flow/eco_r11.tcl sources it again into the route session, on the released
+# database as loaded there, so that the global router sees every edit.
 set source $::env(ECO_SOURCE)
-read_db $source/6_final.odb
-read_sdc $source/6_final.sdc
+set route_session [info exists ::r11_route_session]
+if {!$route_session} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  if {[env_var_exists_and_non_empty PLATFORM_TCL]} {
+    source $::env(PLATFORM_TCL)
+  }
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $source/6_final.odb
+  read_sdc $source/6_final.sdc
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 remove_fillers
+if {$route_session} {
+  global_route -start_incremental
+}
 
 # Released cells
 # Names are those of the netlist of release 1.0, with the database's
@@ -92,6 +101,8 @@ set response_flop [released {u_ring_node.ring_out_data[2]$_DFF_P_} {^SDFHx}]
 set response_bit [net_of $response_flop D]
 
 # New cells and nets
+# A net never takes a cell's name: the SPEF reader takes a node NAME:N of
+# such a net for a pin of that cell, and drops it.
 set added {}
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
@@ -101,8 +112,10 @@ proc new_net {name} {
   return $net
 }
 
+# Names are given as the netlist writes them, and stored with the
+# database's escapes before brackets, as the released registers are.
 proc new_cell {name master pins} {
-  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   if {$cell eq "NULL"} {
     error "eco_r11: cannot add $name ($master)"
   }
@@ -116,9 +129,9 @@ proc new_cell {name master pins} {
 set flop_master SDFHx1_ASAP7_75t_L
 
 # Event of the in-frame flag
-set event_low [new_net eco11_event_low]
-set event_mid [new_net eco11_event_mid]
-set event [new_net eco11_event]
+set event_low [new_net eco11_net_event_low]
+set event_mid [new_net eco11_net_event_mid]
+set event [new_net eco11_net_event]
 new_cell eco11_event_low OR3x1_ASAP7_75t_R [list A [lindex $event_terms 5] B [lindex $event_terms 6] \
   C [lindex $event_terms 7] Y $event_low]
 new_cell eco11_event_mid AO21x1_ASAP7_75t_R [list A1 [lindex $event_terms 3] A2 [lindex $event_terms 4] \
@@ -127,29 +140,29 @@ new_cell eco11_event OR5x1_ASAP7_75t_R [list A [lindex $event_terms 0] B [lindex
   C [lindex $event_terms 2] D $event_mid E [lindex $event_terms 8] Y $event]
 
 # Frame sync seen, high in cycle 2
-set frame_start [new_net eco11_frame_start]
-set swap_next [new_net eco11_swap_seen_next]
-set swap_seen_n [new_net eco11_swap_seen_n]
+set frame_start [new_net eco11_net_frame_start]
+set swap_next [new_net eco11_net_swap_seen_next]
+set swap_seen_n [new_net eco11_net_swap_seen_n]
 new_cell eco11_frame_start INVx1_ASAP7_75t_R [list A $frame_start_n Y $frame_start]
 new_cell eco11_swap_seen_next AND2x2_ASAP7_75t_R [list A $core_reset_n B $frame_start Y $swap_next]
 set swap_flop [new_cell {u_demand_acc.swap_seen$_SDFF_PP0_} $flop_master [list D $swap_next QN $swap_seen_n]]
 
 # In-frame flag
-set flag_n [new_net eco11_frame_flag_n]
-set flag [new_net eco11_frame_flag]
-set flag_or_event [new_net eco11_flag_or_event]
-set flag_next [new_net eco11_frame_flag_next]
+set flag_n [new_net eco11_net_frame_flag_n]
+set flag [new_net eco11_net_frame_flag]
+set flag_or_event [new_net eco11_net_flag_or_event]
+set flag_next [new_net eco11_net_frame_flag_next]
 new_cell eco11_frame_flag INVx1_ASAP7_75t_R [list A $flag_n Y $flag]
 new_cell eco11_flag_or_event OR2x2_ASAP7_75t_R [list A $flag B $event Y $flag_or_event]
 new_cell eco11_frame_flag_next AND3x1_ASAP7_75t_R [list A $core_reset_n B $swap_seen_n C $flag_or_event Y $flag_next]
 set flag_flop [new_cell {u_demand_acc.frame_flag$_SDFF_PP0_} $flop_master [list D $flag_next QN $flag_n]]
 
 # FRAME_SATURATED, renewed in cycle 2
-set frame_saturated_n [new_net eco11_frame_saturated_n]
-set frame_saturated [new_net eco11_frame_saturated]
-set swap_seen [new_net eco11_swap_seen]
-set frame_saturated_mux [new_net eco11_frame_saturated_mux]
-set frame_saturated_next [new_net eco11_frame_saturated_next]
+set frame_saturated_n [new_net eco11_net_frame_saturated_n]
+set frame_saturated [new_net eco11_net_frame_saturated]
+set swap_seen [new_net eco11_net_swap_seen]
+set frame_saturated_mux [new_net eco11_net_frame_saturated_mux]
+set frame_saturated_next [new_net eco11_net_frame_saturated_next]
 new_cell eco11_frame_saturated INVx1_ASAP7_75t_R [list A $frame_saturated_n Y $frame_saturated]
 new_cell eco11_swap_seen INVx1_ASAP7_75t_R [list A $swap_seen_n Y $swap_seen]
 new_cell eco11_frame_saturated_mux AO22x1_ASAP7_75t_R [list A1 $swap_seen A2 $flag_or_event \
@@ -160,17 +173,17 @@ set saturated_flop_new [new_cell {u_demand_acc.frame_saturated$_SDFFE_PP0P_} $fl
   [list D $frame_saturated_next QN $frame_saturated_n]]
 
 # Status bit 114: holding register (no reset) and ring copy
-set hold_n [new_net eco11_hold_114_n]
-set copy_next [new_net eco11_copy_114_next]
-set copy_n [new_net eco11_copy_114_n]
+set hold_n [new_net eco11_net_hold_114_n]
+set copy_next [new_net eco11_net_copy_114_next]
+set copy_n [new_net eco11_net_copy_114_n]
 set hold_flop [new_cell {u_cdc_status.hold[114]$_DFFE_PP_} $flop_master [list D $frame_saturated QN $hold_n]]
 new_cell eco11_copy_114_next NOR2x1_ASAP7_75t_R [list A $hold_n B $ring_reset Y $copy_next]
 set copy_flop [new_cell {u_cdc_status.dst_data[114]$_SDFFE_PP0P_} $flop_master [list D $copy_next QN $copy_n]]
 
 # STATUS read: bit 2 of a response to address 0x10 is the copy's bit 114
-set copy [new_net eco11_copy_114]
-set status_read [new_net eco11_status_read]
-set response_next [new_net eco11_response_2_next]
+set copy [new_net eco11_net_copy_114]
+set status_read [new_net eco11_net_status_read]
+set response_next [new_net eco11_net_response_2_next]
 new_cell eco11_copy_114 INVx1_ASAP7_75t_R [list A $copy_n Y $copy]
 new_cell eco11_status_read AND5x1_ASAP7_75t_R [list A $hit B $address_high C [lindex $address_low 0] \
   D [lindex $address_low 1] E [lindex $address_low 2] Y $status_read]
@@ -417,5 +430,7 @@ foreach net [$block getNets] {
 close $channel
 puts "eco_r11: $touched nets with new or changed pins"
 
-write_db $::env(RESULTS_DIR)/6_0_r11_patched.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_r11_patched.sdc
+if {!$route_session} {
+  write_db $::env(RESULTS_DIR)/6_0_r11_patched.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_r11_patched.sdc
+}
