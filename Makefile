@@ -120,7 +120,13 @@ R11_CHECKS = CHECK_GDS=$(R11_RESULTS)/6_final.gds CHECK_FINAL_ODB=$(R11_RESULTS)
 R11_RTL_CHANGED = $(notdir $(RTL_FILES))
 R10_CHECKS = CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef
 
-signoff: eco r11
+# The two releases' checks are targets of their own, so that release 1.0's
+# can run while the ECO stage builds (make -j2 signoff).
+.PHONY: signoff-r10 signoff-r11
+
+signoff: signoff-r10 signoff-r11
+
+signoff-r10: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
@@ -129,6 +135,10 @@ signoff: eco r11
 	for check in own-checks scan-shift reset-x check-floorplan views-check; do \
 	  $(MAKE) --no-print-directory $$check $(R10_CHECKS) || status=1; \
 	done; \
+	exit $$status
+
+signoff-r11: r11
+	@status=0; \
 	$(MAKE) --no-print-directory views $(R11_CHECKS) || status=1; \
 	$(SIGNOFF) run $(R11_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r11_full || status=1; \
 	$(SIGNOFF) run $(R11_IDLE_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_OUT)/r11_idle || status=1; \

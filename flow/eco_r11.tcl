@@ -5,22 +5,18 @@ if {[env_var_exists_and_non_empty PLATFORM_TCL]} {
   source $::env(PLATFORM_TCL)
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_r11_patched.odb
-read_sdc $::env(RESULTS_DIR)/6_0_r11_patched.sdc
+read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The patch again, inside the incremental global route
+set r11_route_session 1
+source [file join [file dirname [info script]] eco_r11_patch.tcl]
 set block [ord::get_db_block]
 
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+# State after the patch (net_pins comes from the patch script)
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
@@ -32,27 +28,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Mark a net for the global router, which takes a reconnected pin as a change
-proc mark_net {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# The patch's nets are changes for the incremental global route
-global_route -start_incremental
 set channel [open $::env(RESULTS_DIR)/6_0_r11_touched.txt]
 set patched [lsort -unique [split [string trim [read $channel]] \n]]
 close $channel
-foreach name $patched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_r11: no net $name"
-  }
-  mark_net $net
-}
 
 # Hold buffers
 # The endpoints come from a session that timed the patched database as
@@ -105,7 +83,7 @@ set touched [lsort -unique $touched]
 set new_cells {}
 set channel [open $::env(RESULTS_DIR)/6_0_r11_added.txt]
 foreach line [split [string trim [read $channel]] \n] {
-  lappend new_cells [lindex $line 0]
+  lappend new_cells [string map {[ \\[ ] \\]} [lindex $line 0]]
 }
 close $channel
 foreach inst [$block getInsts] {
