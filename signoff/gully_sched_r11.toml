@@ -16,8 +16,16 @@ gds = "build/flow/results/asap7/gully_sched/r11/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/gully_sched/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 adds FRAME_SATURATED by script on the routed database of release 1.0"
+# The five registers of FRAME_SATURATED, each a scan flop on the nearest
+# leaf of its reference register's tree. No released cell is removed: the
+# netlist of release 1.0 has no gate for STATUS bit 2, whose constant read
+# synthesis folded into the read multiplexer.
+except = ["u_demand_acc.swap_seen$_SDFF_PP0_",
+          "u_demand_acc.frame_flag$_SDFF_PP0_",
+          "u_demand_acc.frame_saturated$_SDFFE_PP0P_",
+          "u_cdc_status.hold[114]$_DFFE_PP_",
+          "u_cdc_status.dst_data[114]$_SDFFE_PP0P_"]
+reason = "release 1.1 adds FRAME_SATURATED by script on the routed database of release 1.0: the in-frame flag, the frame sync seen in cycle 2 and the bit itself in demand_acc, and bit 114 of the status handshake's holding register and ring copy, as sinks of the existing clock trees"
 
 [[goal]]
 figure = "cells_added"
