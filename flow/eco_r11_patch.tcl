@@ -128,47 +128,48 @@ proc new_cell {name master pins} {
 
 set flop_master SDFHx1_ASAP7_75t_L
 
-# Event of the in-frame flag
+# Flag or event
+# The event's terms arrive late from the saturating adders, where SATURATED
+# keeps about 20 ps, so the in-frame flag joins the OR here and each next
+# state is one gate beyond it, in SLVT.
+set flag_n [new_net eco11_net_frame_flag_n]
+set flag [new_net eco11_net_frame_flag]
 set event_low [new_net eco11_net_event_low]
 set event_mid [new_net eco11_net_event_mid]
-set event [new_net eco11_net_event]
-new_cell eco11_event_low OR3x1_ASAP7_75t_R [list A [lindex $event_terms 5] B [lindex $event_terms 6] \
-  C [lindex $event_terms 7] Y $event_low]
-new_cell eco11_event_mid AO21x1_ASAP7_75t_R [list A1 [lindex $event_terms 3] A2 [lindex $event_terms 4] \
+set flag_or_event [new_net eco11_net_flag_or_event]
+new_cell eco11_frame_flag INVx1_ASAP7_75t_R [list A $flag_n Y $flag]
+new_cell eco11_event_low OR4x2_ASAP7_75t_SL [list A [lindex $event_terms 5] B [lindex $event_terms 6] \
+  C [lindex $event_terms 7] D $flag Y $event_low]
+new_cell eco11_event_mid AO21x2_ASAP7_75t_SL [list A1 [lindex $event_terms 3] A2 [lindex $event_terms 4] \
   B $event_low Y $event_mid]
-new_cell eco11_event OR5x1_ASAP7_75t_R [list A [lindex $event_terms 0] B [lindex $event_terms 1] \
-  C [lindex $event_terms 2] D $event_mid E [lindex $event_terms 8] Y $event]
+new_cell eco11_flag_or_event OR5x2_ASAP7_75t_SL [list A [lindex $event_terms 0] B [lindex $event_terms 1] \
+  C [lindex $event_terms 2] D $event_mid E [lindex $event_terms 8] Y $flag_or_event]
 
 # Frame sync seen, high in cycle 2
 set frame_start [new_net eco11_net_frame_start]
 set swap_next [new_net eco11_net_swap_seen_next]
 set swap_seen_n [new_net eco11_net_swap_seen_n]
+set swap_seen [new_net eco11_net_swap_seen]
 new_cell eco11_frame_start INVx1_ASAP7_75t_R [list A $frame_start_n Y $frame_start]
 new_cell eco11_swap_seen_next AND2x2_ASAP7_75t_R [list A $core_reset_n B $frame_start Y $swap_next]
 set swap_flop [new_cell {u_demand_acc.swap_seen$_SDFF_PP0_} $flop_master [list D $swap_next QN $swap_seen_n]]
+new_cell eco11_swap_seen INVx1_ASAP7_75t_R [list A $swap_seen_n Y $swap_seen]
 
-# In-frame flag
-set flag_n [new_net eco11_net_frame_flag_n]
-set flag [new_net eco11_net_frame_flag]
-set flag_or_event [new_net eco11_net_flag_or_event]
+# In-frame flag, cleared in cycle 2
 set flag_next [new_net eco11_net_frame_flag_next]
-new_cell eco11_frame_flag INVx1_ASAP7_75t_R [list A $flag_n Y $flag]
-new_cell eco11_flag_or_event OR2x2_ASAP7_75t_R [list A $flag B $event Y $flag_or_event]
-new_cell eco11_frame_flag_next AND3x1_ASAP7_75t_R [list A $core_reset_n B $swap_seen_n C $flag_or_event Y $flag_next]
+new_cell eco11_frame_flag_next AND3x2_ASAP7_75t_SL [list A $core_reset_n B $swap_seen_n C $flag_or_event \
+  Y $flag_next]
 set flag_flop [new_cell {u_demand_acc.frame_flag$_SDFF_PP0_} $flop_master [list D $flag_next QN $flag_n]]
 
 # FRAME_SATURATED, renewed in cycle 2
+# Its inverter also drives the holding register beside the ring node, far
+# away, hence the size.
 set frame_saturated_n [new_net eco11_net_frame_saturated_n]
 set frame_saturated [new_net eco11_net_frame_saturated]
-set swap_seen [new_net eco11_net_swap_seen]
-set frame_saturated_mux [new_net eco11_net_frame_saturated_mux]
 set frame_saturated_next [new_net eco11_net_frame_saturated_next]
-new_cell eco11_frame_saturated INVx1_ASAP7_75t_R [list A $frame_saturated_n Y $frame_saturated]
-new_cell eco11_swap_seen INVx1_ASAP7_75t_R [list A $swap_seen_n Y $swap_seen]
-new_cell eco11_frame_saturated_mux AO22x1_ASAP7_75t_R [list A1 $swap_seen A2 $flag_or_event \
-  B1 $swap_seen_n B2 $frame_saturated Y $frame_saturated_mux]
-new_cell eco11_frame_saturated_next AND2x2_ASAP7_75t_R [list A $core_reset_n B $frame_saturated_mux \
-  Y $frame_saturated_next]
+new_cell eco11_frame_saturated INVx4_ASAP7_75t_R [list A $frame_saturated_n Y $frame_saturated]
+new_cell eco11_frame_saturated_next AO33x2_ASAP7_75t_SL [list A1 $flag_or_event A2 $swap_seen A3 $core_reset_n \
+  B1 $frame_saturated B2 $swap_seen_n B3 $core_reset_n Y $frame_saturated_next]
 set saturated_flop_new [new_cell {u_demand_acc.frame_saturated$_SDFFE_PP0P_} $flop_master \
   [list D $frame_saturated_next QN $frame_saturated_n]]
 
