@@ -25,29 +25,45 @@ on M7 (three straps of each rail in every 20 um).
 
 ## Status
 
-Release 1.0 is commit 538c7b8 (design, flow and views); the commits after it
-add run records and documents only. It is signed off by two runs in the
-working checkout, with build/ a link to a fresh, empty folder:
+Release 1.1 adds STATUS bit 2, FRAME_SATURATED, which says whether the
+demand set frozen at the latest frame sync saturated a counter. It is a
+functional ECO on the routed database of release 1.0: the RTL, model, bench
+and case changes are patches under eco/ that make applies to a copy under
+build/r11/src, and flow/eco_r11.mk and flow/eco_r11_patch.tcl add the logic
+to release 1.0's final database by script (runs/r11_release.rst). Release 1.1
+is commit R11_COMMIT, whose views/ are built from the ECO database. It is **not
+signed off**: its sign-off run (F10) ends R11_VERDICT, with the equivalence
+check against the patched synthesis open (signoff/pending, see Closed and
+open). Every other check of `signoff` and every own check passes on it.
+`signoff run --release` was not run on it, since a release run allows no
+open item.
+
+Release 1.0 is commit 538c7b8 (design, flow and views); its views are in
+that commit. It was signed off by F8 (`make signoff` from an empty build
+folder) and F9 (`signoff run --release`), and F10 signed it off again:
 
 * F8, `make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`,
-  which built every stage from committed files (synthesis to GDS, the
-  post-route ECO stage, the views) and ran the whole sign-off, the idle power
-  run and every own check: "SIGNOFF PASS gully_sched: 29 passed; not
-  applicable: frozen, antenna, levels, faults, record", and every own check
-  printed PASS. It took 4 h 55 min of wall time on a machine shared with two
-  other runs. No stage was restamped by hand.
-* F9, `signoff run signoff/gully_sched.toml --release` on F8's build, which
-  adds the release bars: mutants and coverage from the design's own bench
-  alone, and the record check of F8's figures against runs/signoff.csv.
-  It ended "SIGNOFF PASS gully_sched: 30 passed; not applicable: frozen,
-  antenna, levels, faults".
+  which built every stage from committed files and ran the whole sign-off,
+  the idle power run and every own check: "SIGNOFF PASS gully_sched: 29
+  passed; not applicable: frozen, antenna, levels, faults, record", and every
+  own check printed PASS.
+* F9, `signoff run signoff/gully_sched.toml --release` on F8's build:
+  "SIGNOFF PASS gully_sched: 30 passed; not applicable: frozen, antenna,
+  levels, faults".
+* F10 rebuilt release 1.0 from an empty build folder (`make eco`, netlists
+  equal to F8's) and ran `make signoff-r10 SIGNOFF_FLAGS=--record`:
+  "SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record", every own check PASS. Release 1.0's
+  configuration no longer compares views, which now belong to release 1.1.
 
-F8 started at e007c0d, which differs from the release commit only in the
-views, committed from R5, a twin build of the same commit; F8 then built
-views equal to them (runs/f8_release.rst). Signed off are every check of
-`signoff` and every own check below, utilization_pct among them at 52.0%.
-Not signed off, and marked as estimates, are the power and IR drop figures, which rest on
-typical-only SRAM views and the specification's per-macro estimates.
+F10 ran `make signoff` as its two halves, `make signoff-r10` beside the ECO
+stage and `make signoff-r11` once release 1.1's views were committed, in
+one build folder that was empty when F10 started; it is not one
+`make signoff` invocation (runs/r11_release.rst says what ran when).
+Signed off are every check of `signoff` and every own check below for
+release 1.0. Not signed off, and marked as estimates, are the power and IR
+drop figures, which rest on typical-only SRAM views and the specification's
+per-macro estimates.
 
 ## Targets and results
 
@@ -92,48 +108,61 @@ which the design meets.
 
 ## Closed and open
 
-Since F3, the design gained SRAM clock gates in the RTL and clock gates from
-synthesis on the enabled registers of both free clocks (runs/i1_idle_power.rst),
-a denser power grid over the bank columns (runs/r3_ir_breakdown.rst), gaps
-between stacked macros, slew and capacitance margins in the repair after
-global routing, a port register balance after the clock tree, and a
-post-route ECO stage (runs/e2_eco.rst, runs/e4_eco.rst) that times hold as
-sign-off does and routes every net again from the global route's guides. The
-clock gating change was reviewed on its own (doc/design_review.rst, CG-1 to
-CG-12). wrf_stuff and res_stream went back to forms of their Icarus rewrites
-that synthesize as the rtl check reads them (runs/r3_closure.rst). The timing
-models are written without the port load, which they had counted once more
-than a top does.
+Release 1.1 (runs/r11_release.rst, doc/design_review.rst ECO-1 to ECO-8):
 
-For release 1.0 the outline was derived again from the netlist as it
-synthesizes now, at 52% and 1.4:1 (core 206.172 x 147.150 um, die 210.492 x
-151.470 um), since the clock gates had left the netlist at 51.3% of the core
-derived at RTL freeze. The port buffers are now fixed beside their pins
-before global placement, at most 4.72 um from them in the final database
-(runs/r5_outline.rst). signoff/pending is empty.
+* The patch adds 22 cells to release 1.0's database and removes none: five
+  scan flops (the in-frame flag, the frame sync seen in cycle 2, the bit
+  itself, and bit 114 of the status handshake's holding register and ring
+  copy), 14 gates and 3 hold buffers (E9). The event is taken from the
+  eight released nets that feed SATURATED's next state (synthesis merged
+  the enable's OR with the hold term, so no single net carries it), so the
+  saturating adders and the macro outputs are untouched. Nothing released
+  is moved or resized (frozen check, 7 of 7, with the five flops listed as
+  clock tree sinks). No released gate became dead: release 1.0's netlist
+  has no gate for STATUS bit 2's constant read.
+* Each new flop joins the chain of the nearest scan flop of its own clock
+  port and takes the nearest leaf of its reference register's clock tree.
+* The route keeps every other wire: it routes the touched nets, the kept
+  nets over the new cells, and the kept nets whose wires meet a pin away
+  from that pin's own access points in the router's windows, which made the
+  released database's touched-net route stop on DRT-1231 (E6).
+  flow/eco_route_touched.tcl finds them, and the stage retries when the
+  router leaves a marker between kept nets, which it did once in each run
+  (``_055332_`` and ``_087296_``). R11_NETS
+* Open: the equivalence check of the final netlist against the patched
+  synthesis (one attempt, signoff/pending). The release's synthesis script
+  on the patched RTL gives wrf_stuff's five total_bits flops, which lose
+  their register name in both netlists, other names, and equiv pairs one of
+  them and, through it, divisor and factor_shift[4:3] with nothing (28
+  registers) and finds 88 registers fed by them different. wrf_stuff is
+  not changed by the patch, and the rtl check passes the final netlist
+  against the patched RTL.
+* Of 25 hand-placed mutants of the new logic (checks/eco_mutants.py,
+  eco/mutants.toml), the patched bench catches 24. The survivor, swap_seen
+  reset to 1, is equivalent by reasoning (no write lands in the first cycle
+  after a reset, so the extra update copies a cleared flag into a cleared
+  bit); no proof was run.
+* During F10 a restart of the ECO stage at another thread count started
+  release 1.0's post-route ECO stage again, which deleted its GDS. It was
+  stopped, the GDS copied back from the stage's own merged GDS (the same
+  file the stage copies), and the stage restamped (STAGE_RESTAMP=1).
 
-Seen and left:
+Release 1.0, as before:
 
-* The ECO stage routes every net again (ECO_ROUTE = all). Its touched-net
-  mode, which a metal-only ECO after release needs, stops on pins without
-  access (DRT-1231) far from the edits. A trial on the released database
-  that also reroutes the kept nets whose wires meet a pin away from its
-  access points (761 nets) routed clean and changed the wires of 595 nets,
-  keeping all others, but it is not in the flow (runs/e6_touched_eco.rst).
 * Two mutants survive the release draw, which counts the design's own bench
   alone (see Testing). One only clocks the idle filling unit, and the other
   is proved equivalent by tests/formal/wrf_row_amount.sby.
 * The ECO's hold list comes from func mode only, since OpenROAD passes no
   clock edge through a gate's test enable held at 1. On this database
   sign-off's fast hold paths are the same in both modes.
-* Hold at FF is +2.2 ps on ``scan_in[5]``, the block's worst, against +5.6
-  ps on an internal path in F7 (runs/f8_release.rst).
-* Sign-off's DRC deck ran on 71 of the die's 352 windows, which it draws
-  itself, and 33,106 markers lie in 17 rule classes that stock blocks break
-  too and that it does not judge.
-* The antenna, levels, faults and record checks of F8 are not applicable:
-  the kit has no antenna rules, no macro is a hardened block, no fault is
-  listed, and F8 wrote the record that F9 then compared against.
+* Hold at FF is +2.2 ps on ``scan_in[5]`` (u_peel_ctrl.flag_rotate SI) in
+  release 1.0; release 1.1's hold list buffers that pin.
+* Sign-off's DRC deck runs on 71 of the die's 352 windows, which it draws
+  itself, and the markers lie in rule classes that stock blocks break too
+  and that it does not judge.
+* The antenna, levels, faults and record checks are not applicable: the kit
+  has no antenna rules, no macro is a hardened block, no fault is listed,
+  and a recording run writes the record that a later run compares against.
 
 ## Tools
 
@@ -175,6 +204,13 @@ threads, 6 sign-off jobs and one single-threaded step (CI_CORES,
 FLOW_THREADS). Each step prints its wall time as a `ci:` line. .ci/run
 installs what is missing and calls `make ci FLOW_THREADS=8`.
 
+Release 1.1 adds two jobs: `make function-r11`, which applies the patches
+under eco/ to build/r11/src and runs
+`signoff run signoff/gully_sched_r11.toml --only lock,design,bench,coverage,mutants`
+on the patched sources (2,263 s at 4 jobs on a loaded machine, most of it
+mutants), and `make eco-mutants`, the hand-placed mutants of the new logic
+(about 330 s at 6 jobs). CI with these two jobs has not been timed yet.
+
 On a clean clone of e007c0d with an empty HOME, CI took 2,663 s on the
 15-core build machine, beside two flow runs at 12 threads (load up to 16).
 The flow took 2,375 s, the function checks 1,021 s beside it, and the early
@@ -186,9 +222,15 @@ Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make coverage`, `make mutants`, `make early`, `make picture` (the picture above),
 `make eco` (the post-route ECO stage, flow/eco.tcl, which writes the variant
 eco), `make views` with `make views-check` (the hand-off views), the own checks
-below, and `make signoff`, which rebuilds everything to GDS, runs the ECO
-stage, builds the views, and runs the whole sign-off, the idle power run and
-every own check. It took 1 h 59 min at FLOW_THREADS=12 from an empty build folder on a quiet
+below, and `make signoff`, which rebuilds release 1.0 to GDS with its ECO
+stage, then release 1.1 (`make r11`: the patched sources, their synthesis
+and the ECO stage of flow/eco_r11.mk, which writes the variant r11), builds
+each release's views, and runs the whole sign-off, the idle power run and
+every own check on both (`make signoff-r10` and `make signoff-r11`, which
+`make -j2 signoff` runs side by side). `make r11-netlist-check` judges the
+patched RTL against its own netlist, `make r11-picture` draws the routed
+block with the new cells marked, and `make r11-wire-diff` counts the nets
+whose wires the ECO changed. It took 1 h 59 min at FLOW_THREADS=12 from an empty build folder on a quiet
 machine (F7), and 4 h 55 min beside two other runs (F8), and runs outside CI. build/ may be a link to a folder outside the checkout. Every
 result is rebuilt from committed files, and a stage runs again only when the
 content of its inputs or its command changes. The thread count is part of the
@@ -243,6 +285,15 @@ probes stay in the extra bench. Without the extra benches the draw catches 28
 of 30 and 20 of 20 (bar 85% and 70%), with this mutant and the row-update
 mutant below as the survivors.
 
+Release 1.1's bench (eco/tb.patch) checks FRAME_SATURATED in every status
+read against its own count and adds a twelfth run, ``frame_saturated``: a
+saturating report in cycle 0 and in cycle 1, a clean frame after a
+saturated one, sums of 65,534, 65,535 and more, overruns and skipped
+frames, 16 core resets stepped across the status transfer and 10 ring
+resets, with a STATUS read on every ring edge after each. The released
+bench passes on the patched design, and the patched bench fails on the
+released design (bit 2 never set).
+
 The row-update mutant of wrf_stuff (its amount register loaded whatever
 s1_valid is) changes no reader of that register, which
 tests/formal/wrf_row_amount.sby proves with abc pdr in about 15 s
@@ -259,8 +310,9 @@ read that proof, so it still lists the mutant as a survivor.
 | model/ | bit-exact reference model and its unit tests |
 | tests/cases/ | test cases written by gen_cases.py from the model |
 | tb/ | top-level testbench and the four-state reset bench |
+| eco/ | release 1.1 patches to rtl/, tb/, model/ and design.json, the script that applies them, and the hand-placed mutants |
 | checks/ | own checks, scan cell models |
 | constraints/ | SDC for the modes func, shift and the flow's merged mode |
 | flow/ | platform script, ORFS configuration by stage, Tcl hooks, floorplan check, layout pictures |
-| signoff/ | sign-off configuration, locked limits, feed points, list of open items |
+| signoff/ | sign-off configurations of both releases, locked limits, feed points, list of open items |
 | runs/ | run table, run records and layout pictures |
