@@ -393,7 +393,9 @@ E7, F10 and F11 are the run records under runs/.
        and 0 of the bus.
      - STATUS reads over clean and saturated frames in ``frame_saturated``
        and the status poller of every run; the ECO's cells and nets (E7)
-     - STATE_ECO1
+     - closed: ``frame_saturated`` and the status poller of every run
+       pass (bench 16 of 16); E9 adds 22 cells and rewires no released
+       holding register
    * - ECO-2
      - The core-reset test expected 0 in the first ring cycle after the
        reset, but the ring keeps its copy until the core sends a new one,
@@ -404,7 +406,8 @@ E7, F10 and F11 are the run records under runs/.
        ``core_rst_n`` rises.
      - ``frame_saturated``: 16 core resets after saturated frames, a read
        on every ring edge
-     - STATE_ECO2
+     - closed: ``frame_saturated`` passes, with a read on every ring
+       edge after each of 16 core resets
    * - ECO-3
      - Copying the flag's input cone would copy the eight add-and-detect
        circuits (over 250 cells) and load all 128 macro output nets in the
@@ -413,7 +416,9 @@ E7, F10 and F11 are the run records under runs/.
      - The ECO takes the event from the released nets that feed SATURATED's
        next state and adds only the gates beyond them.
      - cells_added and nets_rerouted of F10, setup on the report path
-     - STATE_ECO3
+     - closed: F10 counts 22 cells added and 1,244 nets rerouted;
+       setup at SS is +14.3 ps, worst on frame_start to play-out, which
+       the new inverter on frame_start slows by 6.3 ps
    * - ECO-4
      - The frozen placement check counts a removed cell, and a resized
        released cell can move or fail to legalize with every released cell
@@ -422,7 +427,8 @@ E7, F10 and F11 are the run records under runs/.
      - Every released cell is LOCKED, repair adds buffers only, and the
        frozen table's except list names each added flop and removed gate.
      - frozen check of F10
-     - STATE_ECO4
+     - closed: frozen passes 7 of 7 in F10 with the five added
+       registers listed, 0 cells removed, resized or moved
    * - ECO-5
      - The released ECO stage routes every net and takes its hold targets
        from the base database, which has none of the new paths (a short
@@ -433,14 +439,15 @@ E7, F10 and F11 are the run records under runs/.
        route of the touched nets, fill and GDS. flow/eco.tcl and
        flow/eco.mk stay as released.
      - nets whose wires changed (E7), hold in both modes at sign-off (F10)
-     - STATE_ECO5
+     - closed: E9 routes 1,674 nets and keeps every other wire; hold
+       in F10 is +9.7 ps at FF in func and shift
    * - ECO-6
      - A single report that sums to exactly 65,535 sets SATURATED although
        nothing was lost, and the first definition of the bit differed.
      - low
      - The bit is set by the same event, a counter reaching 65,535.
      - ``frame_saturated``: sums of 65,534, 65,535 and above
-     - STATE_ECO6
+     - closed: ``frame_saturated`` passes
    * - ECO-7
      - A reset on the holding register's new bit would let a core reset in
        mid-transfer deliver bits 0 and 2 from different snapshots.
@@ -449,7 +456,7 @@ E7, F10 and F11 are the run records under runs/.
        reset.
      - ``frame_saturated``: core resets stepped across the status transfer
        (13 of 17 fall in mid-transfer), bits 0 and 2 change together
-     - STATE_ECO7
+     - closed: ``frame_saturated`` passes
    * - ECO-8
      - The new core_clk holding flop sits beside ring_node, whose nearest
        chain is on ring_clk.
@@ -457,4 +464,5 @@ E7, F10 and F11 are the run records under runs/.
      - Each new flop joins the chain of the nearest scan flop of its own
        clock port.
      - crossings check of F10 and scan_shift on the ECO netlist
-     - STATE_ECO8
+     - partly: crossings passes and scan_shift passes all 8 chains in
+       F10; the floorplan check's chain balance fails (pending)

@@ -62,7 +62,8 @@ if {$stage ni {global detailed}} {
 }
 need_file $placed
 need_file $results/2_floorplan.odb
-need_file $results/scan_chains.txt
+set chains_path [expr {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" ? $::env(SCAN_CHAINS) : "$results/scan_chains.txt"}]
+need_file $chains_path
 need_file signoff/gully_sched.sources.toml
 
 set synth_db [odb::dbDatabase_create]
@@ -570,7 +571,7 @@ proc samples_other_clock {flop clock} {
 
 set chains {}
 set unread {}
-set chain_file [open $results/scan_chains.txt]
+set chain_file [open $chains_path]
 while {[gets $chain_file line] >= 0} {
   if {[regexp {^\s*(#.*)?$} $line]} continue
   if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain order name]} {

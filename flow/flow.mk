@@ -94,7 +94,7 @@ gds: route
 
 # PLACED_ODB picks the stage to check; CI checks the globally placed one.
 check-floorplan:
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) PLACED_ODB=$(PLACED_ODB) \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) PLACED_ODB=$(PLACED_ODB) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # The README's floorplan picture, from a placed or final database that is

@@ -74,4 +74,91 @@ The hold target on hold[114] comes from its new D net, which the hold
 session times without wires; the one on flag_rotate's SI is release 1.0's
 worst fast-corner hold path (+2.20 ps from scan_in[5]).
 
-RESULT_F10
+F10: sign-off of both releases
+===============================
+
+F10 ran ``make signoff-r10 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` beside the
+ECO stage (38 min) and, once release 1.1's views were committed (c3318e4),
+``make signoff-r11 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 FLOW_THREADS=8``,
+which found every stage up to date. These are the two halves of ``make
+signoff``, run as separate commands; no single ``make signoff`` was run
+from the empty folder. Verdicts::
+
+   SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN gully_sched_r11 (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+   FAIL  equiv  registers: 116 of 11407 registers' next states differ from the synthesised netlist
+   PASS  frozen 7 of 7 (clock_tree: frozen.except allows 5 changes)
+   PASS  goals  cells_added 22 (at most 100), nets_rerouted 1244 (at most 1500)
+
+Release 1.0's recorded figures equal F8's. Every own check passed on
+release 1.0. On release 1.1 every own check passed (idle_power_pct 14.20%,
+stack_shapes, slvt_pct 10.32%, strap_share_pct, utilization_pct 52.0,
+port_skew_ps 41.6 ps, scan_shift 8 of 8, reset_x, views_check) except
+the floorplan check. In F10 it read release 1.0's chain list and failed on
+the five new flops; with release 1.1's chain list (SCAN_CHAINS, added to
+flow/check_floorplan.tcl after F10, run by hand with ``make check-floorplan``)
+it passes 41 of 42 items and fails the balance of the core chains (1,566
+against 1,563 flops), which the nearest-chain rule of the ECO gives.
+
+The equivalence check pairs the final netlist's registers with those of the
+patched synthesis. wrf_stuff's five total_bits flops carry no register name
+in either netlist (_166150_ to _166154_ in release 1.0's, _165706_ to
+_165710_ in the patched synthesis), the check pairs four of them, and
+divisor and factor_shift[4:3] (28 registers) stay unmatched, so the 88
+registers that they feed read as different. The patch does not change
+wrf_stuff, and the rtl check proves the final netlist against the patched
+RTL (6 of 6), so the final netlist does what the patched RTL says. This is
+one attempt; it is listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0
+     - Release 1.1
+   * - Setup func SS / TT / FF (ps)
+     - +20.6 / +251.7 / +321.7
+     - +14.3 / +251.2 / +321.7
+   * - Setup shift SS / TT / FF (ps)
+     - +977.7 / +1,042.6 / +1,080.8
+     - +977.7 / +1,042.6 / +1,080.8
+   * - Hold func and shift SS / TT / FF (ps)
+     - +32.6 / +17.2 / +2.2
+     - +32.4 / +19.6 / +9.7
+   * - Port skew at SS, clock slew at TT (ps)
+     - 41.5, 51.7
+     - 41.6, 51.7
+   * - Worst slew and capacitance at SS
+     - 294 ps, 15.4 fF
+     - 294 ps, 15.4 fF
+   * - IR drop VDD / VSS
+     - 1.32% / 1.33%
+     - 1.32% / 1.33%
+   * - Cells at synthesis, placed
+     - 89,705, 91,859
+     - 89,486 (patched synthesis), 91,881
+   * - Mutants, with the extra benches
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The worst setup path at SS is frame_start to play-out's period_high[24] in
+both releases; the new inverter on frame_start's output costs it 6.3 ps.
+Hold at FF rises from +2.2 ps because the ECO's hold list buffered
+u_peel_ctrl.flag_rotate's SI (scan_in[5]).
+
+Nets whose wires changed (``make r11-wire-diff``, flow/wire_diff.py on DEFs of
+both final databases)::
+
+   FIGURE nets_same 90381
+   FIGURE nets_changed 1323
+   FIGURE nets_removed 0
+   FIGURE nets_added 22
+
+The 1,323 include 85 clock nets whose geometry is kept but whose rule was
+lifted for the route, so that they are written again as TAPER. The report
+items are in runs/f10_r10_report_excerpt.txt and
+runs/f10_r11_report_excerpt.txt, and runs/r11_layout.png is E9's routed
+block with the 22 new cells marked (``make r11-picture``).
+
+Not run: ``signoff run --release`` on release 1.1, since a release run
+allows no open item; a CI run of the new function checks on a clean clone.

@@ -401,6 +401,46 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 (router)
      -
      - e6_touched_eco.rst
+   * - E7
+     - 2cd46b9, route script as in 3182cd7
+     - release 1.1 ECO on release 1.0's rebuilt database: 21 cells and 4 hold buffers, 1,681 nets routed after one retry, 0 markers; SPEF and netlist unreadable for the new names
+     -
+     -
+     - +9.66 (FF, hold session)
+     -
+     - 0 (router)
+     -
+     - r11_release.rst
+   * - E8
+     - 210fc37
+     - E7 with the names fixed: 0 markers after one retry; sign-off setup -71.9 ps into the new registers, slew 340 ps on FRAME_SATURATED's net
+     - -71.9 (sign-off, SS)
+     -
+     - +9.66 (FF, hold session)
+     -
+     - 0 (router)
+     -
+     - r11_release.rst
+   * - E9
+     - c3fb4e3
+     - release 1.1 ECO as committed: 19 cells and 3 hold buffers, 1,674 nets routed after one retry, 0 markers
+     - see F10
+     -
+     - +9.67 (FF, hold session)
+     -
+     - 0 (router)
+     -
+     - r11_release.rst
+   * - F10
+     - c3318e4
+     - make signoff-r10 and make signoff-r11 with --record on the rebuilt release 1.0 and on E9
+     - +20.6 / +14.3 (SS, sign-off, 1.0 / 1.1)
+     -
+     - +2.2 / +9.7 (FF, sign-off, 1.0 / 1.1)
+     -
+     - 0 judged
+     -
+     - r11_release.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

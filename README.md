@@ -31,12 +31,25 @@ functional ECO on the routed database of release 1.0: the RTL, model, bench
 and case changes are patches under eco/ that make applies to a copy under
 build/r11/src, and flow/eco_r11.mk and flow/eco_r11_patch.tcl add the logic
 to release 1.0's final database by script (runs/r11_release.rst). Release 1.1
-is commit R11_COMMIT, whose views/ are built from the ECO database. It is **not
-signed off**: its sign-off run (F10) ends R11_VERDICT, with the equivalence
+is commit c3318e4 (design, flow and views, built from the ECO database); the
+commit after it adds run records and lets the floorplan check read release
+1.1's chain list. It is **not
+signed off**: its sign-off run (F10) ends "SIGNOFF OPEN gully_sched_r11 (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record", with the equivalence
 check against the patched synthesis open (signoff/pending, see Closed and
-open). Every other check of `signoff` and every own check passes on it.
+open). Every other check of `signoff` passes on it, and every own check
+but the floorplan check's rule that the core scan chains differ by at most
+one flop, which the three new demand_acc registers in chain 0 break (also
+listed in signoff/pending).
 `signoff run --release` was not run on it, since a release run allows no
 open item.
+
+![Routed block of release 1.1 (E9) with the 22 cells that the ECO added marked in red](runs/r11_layout.png)
+
+The picture is E9's routed database, drawn by `make r11-picture` in the
+style of the floorplan picture above, with the cells that the ECO added
+drawn 1.5 um larger than they are. They sit in the demand unit at the west
+edge, beside the status handshake south of the centre, and at the ring node
+and the peel controller.
 
 Release 1.0 is commit 538c7b8 (design, flow and views); its views are in
 that commit. It was signed off by F8 (`make signoff` from an empty build
@@ -67,38 +80,43 @@ per-macro estimates.
 
 ## Targets and results
 
-All figures are from release run F8 (`make signoff` at e007c0d in the
-working checkout from an empty build folder), recorded in runs/signoff.csv,
-except where F9 is named.
+Release 1.0's figures are from release run F8 (`make signoff` at e007c0d
+from an empty build folder), except where F9 is named; F10's rebuild of
+release 1.0 gave the same recorded figures. Release 1.1's are from F10's
+`make signoff-r11` on E9, the ECO stage as committed. Both are recorded in
+runs/signoff.csv. The ECO's goals are at most 100 cells added (22) and at
+most 1,500 nets rerouted (1,244 by sign-off's count; flow/wire_diff.py
+counts 1,323 nets whose DEF wiring changed, 85 of them clock nets written
+again with their rule, and 22 new nets).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 (F8) | Release 1.1 (F10) |
 |---|---|---|---|
-| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +20.6 / +251.7 / +321.7 ps | F8 |
-| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +977.7 / +1,042.6 / +1,080.8 ps | F8 |
-| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +32.6 / +17.2 / +2.2 ps | F8 |
-| Port register skew, core_clk | 5% of the period (58.8 ps) | 41.5 ps at SS (clocks check; port_skew_ps 41.5 ps) | F8 |
-| Clock slew at TT | 60 ps | 51.7 ps | F8 |
-| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 294 ps and 15.4 fF | F8 |
-| Port buffers | every port | 0 ports meet logic directly; every buffer within 4.72 um of its pin (flow/check_floorplan.tcl on the final database) | F8 |
-| Router markers | 0 | 0 | F8 |
-| DRC (kit deck) | no class beyond a stock block's | 0 judged, 33,106 markers in 17 stock classes | F8 |
-| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | F8 |
-| Static IR drop | 3% per rail | VDD 1.32% (9.2 mV), VSS 1.33% (9.3 mV) | F8 |
-| Idle power | at most 15% of the workload's cell power | 14.17% (1.42 mW against 10.02 mW) | F8 and its idle run |
-| Power on the workload | | 73.8 mW (estimate, typical-only SRAM views) | F8 |
-| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | F8 |
-| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches by the own bench alone; 29 of 30 and 20 of 20 (28 of 30 by the own bench alone); 22 of 22 | F8, F9 |
-| Equivalence, RTL, crossings, structure | pass | pass | F8 |
-| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis | F8 |
-| Utilization at floorplan | 52% (51.5 to 52.5) | 52.0% (utilization_pct; 52.05% in the floorplan check) | F8 |
-| Outline | 1.4:1, die_area_um2 at most 32,400 | core 206.172 x 147.150 um, die 210.492 x 151.470 um, 31,883 um2 | F8 |
-| SLVT share | at most 35% of cells | 10.31% | F8 |
-| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.23%, 16.90%, 17.04% | F8 |
-| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | F8 |
-| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | F8 |
-| Reset X | no control output X after reset | 11 outputs known (reset_x) | F8 |
-| Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.53 ps at SS and FF (views_check) | F8 |
-| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) | F9 |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +20.6 / +251.7 / +321.7 ps | +14.3 / +251.2 / +321.7 ps |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +977.7 / +1,042.6 / +1,080.8 ps | +977.7 / +1,042.6 / +1,080.8 ps |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +32.6 / +17.2 / +2.2 ps | +32.4 / +19.6 / +9.7 ps |
+| Port register skew, core_clk | 5% of the period (58.8 ps) | 41.5 ps at SS (clocks check; port_skew_ps 41.5 ps) | 41.6 ps at SS |
+| Clock slew at TT | 60 ps | 51.7 ps | 51.7 ps |
+| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 294 ps and 15.4 fF | 0 pins over, worst 294 ps and 15.4 fF |
+| Port buffers | every port | 0 ports meet logic directly; every buffer within 4.72 um of its pin (flow/check_floorplan.tcl on the final database) | every buffer within 4.72 um of its pin |
+| Router markers | 0 | 0 | 0 |
+| DRC (kit deck) | no class beyond a stock block's | 0 judged, 33,106 markers in 17 stock classes | 0 judged (deck ran, 258 rules) |
+| LVS | clean | clean (macros as black boxes, no device extraction on ASAP7) | clean |
+| Static IR drop | 3% per rail | VDD 1.32% (9.2 mV), VSS 1.33% (9.3 mV) | VDD 1.32% (9.2 mV), VSS 1.33% (9.3 mV) |
+| Idle power | at most 15% of the workload's cell power | 14.17% (1.42 mW against 10.02 mW) | 14.20% (1.42 mW against 10.02 mW) |
+| Power on the workload |  | 73.8 mW (estimate, typical-only SRAM views) | 73.8 mW (estimate) |
+| Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | 1,847 cycles |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches by the own bench alone; 29 of 30 and 20 of 20 (28 of 30 by the own bench alone); 22 of 22 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 |
+| Equivalence, RTL, crossings, structure | pass | pass | equiv open (116 of 11,407 registers, signoff/pending); rtl, crossings, structure pass |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis | 89,486 at synthesis; 22 added by the ECO, 0 removed, 0 resized, 0 moved |
+| Utilization at floorplan | 52% (51.5 to 52.5) | 52.0% (utilization_pct; 52.05% in the floorplan check) | as 1.0 (the floorplan is release 1.0's) |
+| Outline | 1.4:1, die_area_um2 at most 32,400 | core 206.172 x 147.150 um, die 210.492 x 151.470 um, 31,883 um2 | as 1.0 (frozen check: ports, pins, pin order and outline unchanged) |
+| SLVT share | at most 35% of cells | 10.31% | 10.32% |
+| Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.23%, 16.90%, 17.04% | 7.23%, 16.90%, 17.04% |
+| Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | 0 shapes |
+| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | 8 of 8 chains (1,563 to 1,566 core flops, 419 ring flops); the floorplan check's balance rule fails (signoff/pending) |
+| Reset X | no control output X after reset | 11 outputs known (reset_x) | 11 outputs known |
+| Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.53 ps at SS and FF (views_check) | LEF equal to 1.0's; setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.53 ps at SS and FF |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) (F9) | not run: a release run allows no open item, and equiv is open |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
@@ -128,7 +146,7 @@ Release 1.1 (runs/r11_release.rst, doc/design_review.rst ECO-1 to ECO-8):
   released database's touched-net route stop on DRT-1231 (E6).
   flow/eco_route_touched.tcl finds them, and the stage retries when the
   router leaves a marker between kept nets, which it did once in each run
-  (``_055332_`` and ``_087296_``). R11_NETS
+  (``_055332_`` and ``_087296_``). E9 routed 1,674 nets and sign-off counts 1,244 rerouted (goal at most 1,500).
 * Open: the equivalence check of the final netlist against the patched
   synthesis (one attempt, signoff/pending). The release's synthesis script
   on the patched RTL gives wrf_stuff's five total_bits flops, which lose
