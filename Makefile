@@ -56,7 +56,7 @@ mutants:
 # The function checks run beside the flow, which stops at global placement.
 # The CI machine's core count is not known, so we size for 15 cores: the
 # flow's threads, one sign-off run's jobs and one single-threaded step.
-.PHONY: ci-checks ci-flow function function-r11 eco-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
+.PHONY: ci-checks ci-flow function function-r11 eco-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount ci-names-test
 
 CI_CORES ?= 15
 CI_JOBS = 3
@@ -70,13 +70,19 @@ timed = start=$$(date +%s); $(1); status=$$?; \
 ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: early check-place function function-r11 eco-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount
+ci-checks: early check-place function function-r11 eco-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount \
+  ci-names-test
 
-ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount: ci-%:
+ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount ci-names-test: ci-%:
 	$(call timed,$(MAKE) --no-print-directory $*)
 
 function:
 	$(call timed,$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function)
+
+# Self-test of the renaming of release 1.1's files.synth (make r11-names)
+.PHONY: names-test
+names-test:
+	bash tests/names/run.sh build/names_test
 
 # Hand-placed mutants of the release 1.1 ECO
 ECO_MUTANT_JOBS ?= 6
@@ -120,11 +126,21 @@ R11_CHECKS = CHECK_GDS=$(R11_RESULTS)/6_final.gds CHECK_FINAL_ODB=$(R11_RESULTS)
 R11_RTL_CHANGED = $(notdir $(RTL_FILES))
 R10_CHECKS = CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef
 
-# The two releases' checks are targets of their own, so that release 1.0's
-# can run while the ECO stage builds (make -j2 signoff).
+# The two releases' checks are targets of their own. make signoff builds
+# release 1.0 and the patched netlist first, then runs release 1.0's checks
+# while the ECO stage builds release 1.1, each in a serial make of its own
+# (ORFS is handed several goals at once, which a parallel make would run side
+# by side), with each half's output in its log, printed at the end.
 .PHONY: signoff-r10 signoff-r11
 
-signoff: signoff-r10 signoff-r11
+signoff:
+	$(MAKE) --no-print-directory eco r11-names
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	$(MAKE) --no-print-directory signoff-r10 > $(SIGNOFF_OUT)/signoff-r10.log 2>&1 & r10=$$!; \
+	$(MAKE) --no-print-directory signoff-r11 > $(SIGNOFF_OUT)/signoff-r11.log 2>&1 || status=1; \
+	wait $$r10 || status=1; \
+	cat $(SIGNOFF_OUT)/signoff-r10.log $(SIGNOFF_OUT)/signoff-r11.log; \
+	echo "make signoff: exit $$status"; exit $$status
 
 signoff-r10: eco
 	@status=0; \

@@ -12,7 +12,7 @@ ORFS_R11 = $(ORFS) FLOW_VARIANT=$(R11_VARIANT) DESIGN_JSON=$(abspath $(R11_DESIG
 R11_RELEASED_SOURCES = design.json $(shell find rtl tb model tests/cases -type f \
   -not -path '*__pycache__*' -not -path '*.pytest_cache*' | sort)
 
-.PHONY: r11-sources r11-synth r11-netlist-check r11 r11-picture r11-wire-diff
+.PHONY: r11-sources r11-synth r11-names r11-netlist-check r11 r11-picture r11-wire-diff
 
 r11-sources:
 	$(FLOW_STAGE) r11_sources $(FLOW_STAMPS) $(R11_DESIGN_JSON) \
@@ -26,9 +26,24 @@ r11-synth: r11-sources platform
 	  flow/synth.tcl flow/sdffe_map.v -- \
 	  $(ORFS_R11) do-yosys-canonicalize do-yosys
 
+# files.synth of release 1.1: the same netlist with its generated names _N_
+# renamed r11s_N_ (flow/distinct_names.py), so that no generated name of
+# release 1.0's database, which means another net or cell there, pairs
+# registers in the equiv check; then each unnamed register whose signature
+# is unique in both netlists takes the name of its twin in release 1.0's
+# synthesized netlist (flow/register_map.py). The equiv check proves every
+# such pair.
+R11_SYNTH = $(R11_RESULTS)/1_2_yosys_names.v
+r11-names: r11-synth synth
+	$(FLOW_STAGE) r11_names $(FLOW_STAMPS) $(R11_SYNTH) \
+	  $(FLOW_STAMPS)/r11_yosys $(FLOW_STAMPS)/yosys flow/distinct_names.py flow/register_map.py -- \
+	  sh -c "python3 flow/distinct_names.py --prefix r11s $(R11_RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys_distinct.v && \
+	    python3 flow/register_map.py --prefix r11s $(FLOW_RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys_distinct.v \
+	      $(R11_SYNTH) $(R11_RESULTS)/register_map.txt"
+
 # The patched RTL against its own netlist, linked by the stock step, before
 # any work on the database
-r11-netlist-check: r11-synth
+r11-netlist-check: r11-names
 	cp constraints/gully_sched.sdc $(R11_RESULTS)/1_2_yosys.sdc
 	$(ORFS_R11) do-1_synth
 	$(SIGNOFF) run $(R11_CONFIG) -j $(SIGNOFF_JOBS) --only rtl,equiv -D odb=$(R11_RESULTS)/1_synth.odb \
@@ -57,7 +72,7 @@ R11_ACCESS = $(R11_RESULTS)/6_1_r11_access.txt
 R11_RETRY = $(R11_RESULTS)/6_1_r11.retry
 r11_run = $(ORFS_R11) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) run
 
-r11: eco r11-synth
+r11: eco r11-names
 	$(FLOW_STAGE) r11 $(FLOW_STAMPS) $(R11_RESULTS)/6_final.gds \
 	  $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/r11_yosys $(FLOW_SETTINGS) flow/eco_r11_patch.tcl \
 	  flow/eco_r11.tcl flow/eco_route_touched.tcl flow/eco_hold_targets.tcl flow/eco_r11.mk -- \

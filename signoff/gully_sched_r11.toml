@@ -4,12 +4,18 @@ include = ["signoff/gully_sched.common.toml"]
 design = "build/r11/src/design.json"
 
 # files.odb may be pointed at another database with -D odb=... (the
-# netlist check ahead of the ECO)
+# netlist check ahead of the ECO). files.synth is the release's synthesis
+# of the patched RTL with its generated names _N_ renamed r11s_N_ by
+# flow/distinct_names.py, so that none coincides with a generated name of
+# release 1.0's database that means another net or cell, and with each
+# unnamed register that flow/register_map.py pairs by a unique signature
+# named as its twin in release 1.0's synthesized netlist (make r11-names).
 [vars]
 odb = "build/flow/results/asap7/gully_sched/r11/6_final.odb"
+synth = "build/flow/results/asap7/gully_sched/r11/1_2_yosys_names.v"
 
 [files]
-synth = "build/flow/results/asap7/gully_sched/r11/1_2_yosys.v"
+synth = "$synth"
 odb = "$odb"
 gds = "build/flow/results/asap7/gully_sched/r11/6_final.gds"
 
