@@ -331,11 +331,7 @@ foreach flop $new_flops {
 
 # Scan
 # Each new flop goes into the chain of the nearest scan flop of its own
-# clock port, just ahead of that flop, and takes its scan enable net. Only
-# the shortest chains of that port are open to it, so that the chains of a
-# clock stay within one flop of each other as the floorplan check asks
-# (three new core_clk flops sit beside one another, and the nearest chain
-# alone would take all three).
+# clock port, just ahead of that flop, and takes its scan enable net.
 set chain_lines {}
 set channel [open $source/../base/scan_chains.txt]
 foreach line [split [read $channel] \n] {
@@ -353,39 +349,12 @@ proc port_of {flop} {
   return [lindex [clock_class $flop] 0]
 }
 
-# The clock ports of each chain's released flops
-set chain_ports [dict create]
-dict for {chain names} $chains {
-  set ports {}
-  foreach name $names {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-      error "eco_r11: chain $chain names $name, which the database lacks"
-    }
-    set port [port_of $inst]
-    if {[lsearch -exact $ports $port] < 0} {
-      lappend ports $port
-    }
-  }
-  dict set chain_ports $chain $ports
-  puts "eco_r11: chain $chain, [llength $names] flops, clock [join $ports /]"
-}
-
 foreach flop $new_flops {
   set port [port_of [dict get $clock_reference [$flop getName]]]
   lassign [centre_of $flop] x y
   set best ""
   set best_distance 0
-  set shortest ""
   dict for {chain names} $chains {
-    if {[lsearch -exact [dict get $chain_ports $chain] $port] >= 0} {
-      if {$shortest eq "" || [llength $names] < $shortest} {
-        set shortest [llength $names]
-      }
-    }
-  }
-  dict for {chain names} $chains {
-    if {[llength $names] != $shortest} continue
     set index 0
     foreach name $names {
       set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
