@@ -366,9 +366,8 @@ Release 1.1 review (FRAME_SATURATED)
 ====================================
 
 Release 1.1 adds STATUS bit 2, FRAME_SATURATED, as an ECO on the routed
-database of release 1.0. The plan of the change was read once by a reviewer
-who had no part in it, with the requirements, the plan and the released
-documents and RTL. The findings below are the cases that reading found,
+database of release 1.0. The findings below come from a review of the
+change's plan against the requirements and the released documents and RTL,
 each with the fix now in the patch, the flow or the documents. Bench runs are
 those of the patched bench (``frame_saturated`` is its twelfth run), and
 E7, F10 and F11 are the run records under runs/.
@@ -415,8 +414,8 @@ E7, F10 and F11 are the run records under runs/.
      - high
      - The ECO takes the event from the released nets that feed SATURATED's
        next state and adds only the gates beyond them.
-     - cells_added and nets_rerouted of F10, setup on the report path
-     - closed: F10 counts 22 cells added and 1,244 nets rerouted;
+     - cells_added and nets_rerouted of F10 and F11, setup on the report path
+     - closed: F10 and F11 count 22 cells added and 1,244 nets rerouted;
        setup at SS is +14.3 ps, worst on frame_start to play-out, which
        the new inverter on frame_start slows by 6.3 ps
    * - ECO-4
@@ -426,8 +425,8 @@ E7, F10 and F11 are the run records under runs/.
      - high
      - Every released cell is LOCKED, repair adds buffers only, and the
        frozen table's except list names each added flop and removed gate.
-     - frozen check of F10
-     - closed: frozen passes 7 of 7 in F10 with the five added
+     - frozen check of F10 and F11
+     - closed: frozen passes 7 of 7 in F10 and F11 with the five added
        registers listed, 0 cells removed, resized or moved
    * - ECO-5
      - The released ECO stage routes every net and takes its hold targets
@@ -438,9 +437,9 @@ E7, F10 and F11 are the run records under runs/.
        targets timed on the patched database, buffers, legalization, one
        route of the touched nets, fill and GDS. flow/eco.tcl and
        flow/eco.mk stay as released.
-     - nets whose wires changed (E7), hold in both modes at sign-off (F10)
+     - nets whose wires changed (E7), hold in both modes at sign-off (F10, F11)
      - closed: E9 routes 1,674 nets and keeps every other wire; hold
-       in F10 is +9.7 ps at FF in func and shift
+       in F10 and F11 is +9.7 ps at FF in func and shift
    * - ECO-6
      - A single report that sums to exactly 65,535 sets SATURATED although
        nothing was lost, and the first definition of the bit differed.
@@ -463,6 +462,11 @@ E7, F10 and F11 are the run records under runs/.
      - low
      - Each new flop joins the chain of the nearest scan flop of its own
        clock port.
-     - crossings check of F10 and scan_shift on the ECO netlist
+     - crossings check of F11 and scan_shift on the ECO netlist; the
+       floorplan check's chain balance (E10, E10b)
      - partly: crossings passes and scan_shift passes all 8 chains in
-       F10; the floorplan check's chain balance fails (pending)
+       F11; the floorplan check's chain balance fails (pending), since
+       the three demand_acc flops all join chain 0. Joining only the
+       shortest chains (E10) needed 13 hold buffers on wrf_stuff scan
+       inputs and its route did not converge, and the shortest chains'
+       flops of the same ungated clock (E10b) lay 113 and 131 um away

@@ -1,6 +1,6 @@
-=====================================================
-Release 1.1: the FRAME_SATURATED ECO (E7 to E9, F10)
-=====================================================
+===============================================================
+Release 1.1: the FRAME_SATURATED ECO (E7 to E11, F10 to F12)
+===============================================================
 
 Release 1.1 adds STATUS bit 2, FRAME_SATURATED, by script on the routed
 database of release 1.0. Every run below is in one working checkout with
@@ -160,5 +160,145 @@ items are in runs/f10_r10_report_excerpt.txt and
 runs/f10_r11_report_excerpt.txt, and runs/r11_layout.png is E9's routed
 block with the 22 new cells marked (``make r11-picture``).
 
-Not run: ``signoff run --release`` on release 1.1, since a release run
-allows no open item; a CI run of the new function checks on a clean clone.
+F10 did not run ``signoff run --release`` on release 1.1, since a release
+run allows no open item. The runs below follow F10.
+
+Equivalence and chain balance after F10 (E10, E10b, E11)
+========================================================
+
+The equivalence check pairs registers by instance name or output net name
+before it pairs the rest by structure. Both netlists take Yosys's generated
+names (_N_), which are numbered in writing order and shift between two
+syntheses, so the same name means different things in the two netlists. In the
+patched synthesis net ``_001146_`` is the output of total_bits flop
+``_165706_``; in release 1.0's database it is the output of
+``divisor[6]``. The pairing started from such coincidences.
+
+Attempt 2 gives the patched synthesis's generated names a prefix of their own
+(flow/distinct_names.py, ``r11s_N_``). The script changes nothing else and
+checks its output by undoing the rename, which must give back the input byte
+for byte. With it, equiv on E9's database (``--only equiv``, own --out) took
+69 s and left 28 registers open. One total_bits flop on each side had no
+partner (``r11s_165709_``, ``_166153_``), and divisor and factor_shift[4:3],
+which it feeds, stayed unmatched::
+
+   OPEN  equiv        5 of 6 items passed, 69 s
+         fail registers: 28 of 11394 registers' next states differ from the synthesised netlist
+         note: 1 registers of the synthesised netlist have no partner: r11s_165709_
+         note: 1 registers of the final netlist have no partner: _166153_
+
+Attempt 3 adds flow/register_map.py. It pairs each unnamed register of the
+patched netlist with one of release 1.0's synthesized netlist. The signature
+it compares holds no generated name: cell type, clock net, the named
+registers and ports in the D cone, the named registers in the fan-out, and
+the count of unnamed registers in each. A register pairs only if its
+signature is unique in both netlists, and the paired instance takes the
+released name. It pairs 15 of the 24 unnamed registers, the five total_bits
+flops among them. It leaves nine alike registers to the check, which pairs
+them itself. ``make r11-names`` runs both scripts, and files.synth of
+gully_sched_r11.toml is their output. Synthesis itself is the release's,
+unchanged. Equiv on E9's database::
+
+   FAIL  equiv        6 of 7 items passed, 35 s
+         fail pending/registers: nothing fails under the pending row gully_sched_r11:equiv:registers: remove the row
+
+Every item of the check passed; only the stale pending row failed, and it
+was removed. The pairs are proposals that equiv then proves. With two
+total_bits pairs swapped by hand, the same run failed with 29 registers
+different, ``_166150_`` and ``_166151_`` among them. Before attempt 3, a
+one-off probe outside the project simulated the five total_bits pairs'
+next-state cones of the two netlists on 1,280 random input vectors, and they
+agreed. tests/names/run.sh (``make names-test``, in CI) runs both scripts on
+two small netlists whose unnamed registers swap names, and it checks that
+each script refuses a bad input.
+
+The floorplan check's chain balance was tried twice more:
+
+* E10, ``make r11`` with each new flop open only to the shortest chains of
+  its clock port. The chains came out at 1,564 / 1,564 / 1,564 / 1,564 /
+  1,564 / 1,563 / 1,564. But frame_flag and frame_saturated went ahead of
+  wrf_stuff flops on fill_clk, 12 and 43 um away, whose scan inputs then
+  missed hold by 60.4 and 50.4 ps and took 13 hold buffers (17 in all).
+  The touched-net route (1,711 nets) ended with 577 markers between kept
+  nets, VDD among them, and its retry stopped because VDD has no guides.
+  The change was reverted.
+* E10b, the patch step alone, with each flop open only to the shortest
+  chains' flops of its own ungated clock. The nearest such flops were 113.3
+  and 131.8 um away, and no chain among the shortest holds a flop of the
+  holding register's gated clock, so the step stopped.
+
+Moving released flops between chains was not tried. The balance stays in
+signoff/pending.
+
+E11 is the committed stage again in the same build folder after E10
+(``make r11 FLOW_THREADS=8``). Its log equals E9's: 1,672 nets, one marker
+between ``_055332_`` and ``_087296_``, a retry with 1,674 nets, 0 markers,
+and final fast hold +9.67 ps.
+In the same folder, ``make signoff-r11 FLOW_THREADS=8 SIGNOFF_JOBS=6`` on E11
+ended "SIGNOFF PASS gully_sched_r11: 31 passed; not applicable: antenna,
+levels, faults", with equiv 6 of 6 and the record check comparing F10's
+figures (18 of 18). Every own check passed but the floorplan check's chain
+balance. A ``signoff run signoff/gully_sched_r11.toml --release`` at 3 jobs
+beside F11 ended "SIGNOFF PASS gully_sched_r11: 31 passed". These runs in
+the working folder only tried the scripts out; F11 and F12 are the release
+runs.
+
+F11: make signoff from an empty build folder
+============================================
+
+F11 is ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone of 3d8f12f with build/ linked to an empty folder. It started at 11:11
+and ended at 14:18 (3 h 07 min). Two commits were pulled into that
+checkout before the ECO stage started (at 12:58):
+
+* fd6b1d8 puts back E9's stitching rule in flow/eco_r11_patch.tcl;
+* db778f2 adds the chain balance's pending row.
+
+Neither changes the Makefile, which make had already read, and the ECO
+stage's digest covers the script as it ran. Times:
+
+* release 1.0's flow and its post-route ECO stage: 1 h 44 min;
+* the patched synthesis and ``make r11-names``: 3 min;
+* then the two halves side by side: release 1.0's checks ended at 13:30,
+  and release 1.1's ECO stage took 37 min and its checks ended at 14:18.
+
+The ECO stage's log equals E9's: 1,672 nets, one marker between
+``_055332_`` and ``_087296_``, a retry with 1,674 nets, 0 markers, and
+final fast hold +9.67 ps. ``make r11-names`` printed "15 of 24 unnamed
+registers paired". Verdicts::
+
+   SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gully_sched_r11: 30 passed; not applicable: antenna, levels, faults, record
+   equiv      pass registers: 11395 of 11395 registers' next states proved equal to the synthesised netlist
+   frozen     pass placement: 0 changes; clock_tree: frozen.except allows 5 changes
+   goals      pass cells_added: 22 (at most 100); nets_rerouted: 1244 (at most 1500)
+
+Every own check passed on release 1.0: idle_power_pct 14.17, stack_shapes,
+slvt_pct 10.31, strap_share_pct, utilization_pct, port_skew_ps 41.5,
+scan_shift, the floorplan check (core chains 1,563 or 1,564) and
+views_check. On release 1.1 each passed too: idle_power_pct 14.20,
+stack_shapes, slvt_pct 10.32, strap_share_pct, utilization_pct,
+port_skew_ps 41.6, scan_shift 8 of 8 and views_check. The floorplan check
+failed one item of 42, the chain balance (1,566 1,563 1,563 1,564 1,564
+1,563 1,564), which is pending. That failure makes ``make signoff`` exit 1.
+Every sign-off figure of both releases equals F10's (table above), and
+the --record rows written to runs/signoff.csv left the file unchanged.
+The report items are in runs/f11_r10_report_excerpt.txt and
+runs/f11_r11_report_excerpt.txt.
+
+F12: the release run of release 1.1
+===================================
+
+``signoff run signoff/gully_sched_r11.toml -j 12 --release --out
+build/signoff/r11_release`` on F11's build, 14:30 to 15:00::
+
+   SIGNOFF PASS gully_sched_r11: 31 passed; not applicable: antenna, levels, faults
+   mutants    pass all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   mutants    pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   record     pass 18 of 18
+
+The mutant draw at a release counts the design's own bench alone. Its two
+survivors are release 1.0's: the filling gate's enable held open, and the
+row-update mutant of wrf_stuff, which tests/formal/wrf_row_amount.sby proves
+unobservable. The report items are in
+runs/f12_r11_release_report_excerpt.txt.

@@ -441,6 +441,56 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 judged
      -
      - r11_release.rst
+   * - E10
+     - 3d8f12f
+     - ECO stitching only into the shortest chains: 17 hold buffers (13 on two wrf_stuff scan inputs at -60.4 and -50.4 ps), route left 577 markers between kept nets and its retry stopped on VDD; reverted in fd6b1d8
+     -
+     -
+     - -60.4 (FF, hold session, before buffers)
+     -
+     - 577 (router)
+     -
+     - r11_release.rst
+   * - E10b
+     - (not committed)
+     - patch step only, shortest chains' flops of the same ungated clock: scan hops of 113.3 and 131.8 um, no chain for the gated holding register; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - r11_release.rst
+   * - E11
+     - fd6b1d8
+     - the committed ECO stage again after E10: log equal to E9's; make signoff-r11 on it SIGNOFF PASS (31 passed), and a --release run at 3 jobs SIGNOFF PASS
+     - +14.3 (SS, sign-off)
+     -
+     - +9.7 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - r11_release.rst
+   * - F11
+     - 3d8f12f, with fd6b1d8 and db778f2 pulled before the ECO stage
+     - make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder, 3 h 07 min: release 1.0 SIGNOFF PASS (28 passed), release 1.1 SIGNOFF PASS (30 passed), every own check PASS but release 1.1's chain balance (pending)
+     - +20.6 / +14.3 (SS, sign-off, 1.0 / 1.1)
+     -
+     - +2.2 / +9.7 (FF, sign-off, 1.0 / 1.1)
+     -
+     - 0 judged
+     -
+     - r11_release.rst
+   * - F12
+     - as F11
+     - signoff run --release on release 1.1 (F11's build): SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18
+     - +14.3 (SS, sign-off)
+     -
+     - +9.7 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - r11_release.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

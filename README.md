@@ -30,18 +30,32 @@ demand set frozen at the latest frame sync saturated a counter. It is a
 functional ECO on the routed database of release 1.0: the RTL, model, bench
 and case changes are patches under eco/ that make applies to a copy under
 build/r11/src, and flow/eco_r11.mk and flow/eco_r11_patch.tcl add the logic
-to release 1.0's final database by script (runs/r11_release.rst). Release 1.1
-is commit c3318e4 (design, flow and views, built from the ECO database); the
-commit after it adds run records and lets the floorplan check read release
-1.1's chain list. It is **not
-signed off**: its sign-off run (F10) ends "SIGNOFF OPEN gully_sched_r11 (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record", with the equivalence
-check against the patched synthesis open (signoff/pending, see Closed and
-open). Every other check of `signoff` passes on it, and every own check
-but the floorplan check's rule that the core scan chains differ by at most
-one flop, which the three new demand_acc registers in chain 0 break (also
-listed in signoff/pending).
-`signoff run --release` was not run on it, since a release run allows no
-open item.
+to release 1.0's final database by script (runs/r11_release.rst).
+
+Release 1.1 is **signed off** at commit db778f2 (design, flow and views;
+the views are those of c3318e4, which F11 rebuilt equal). The commit after
+it adds the run records. The release runs:
+
+* F11, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` from an empty
+  build folder (3 h 07 min). It rebuilt release 1.0 and its ECO stage from
+  committed files, then release 1.1's patched netlist and ECO stage, and ran
+  the whole sign-off, the idle power run and every own check on both:
+  "SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record" and "SIGNOFF PASS gully_sched_r11: 30
+  passed; not applicable: antenna, levels, faults, record". The make began
+  at 3d8f12f. Two commits were pulled into its checkout before the ECO
+  stage ran: fd6b1d8, E9's stitching rule back in flow/eco_r11_patch.tcl,
+  and db778f2, a pending row.
+* F12, `signoff run signoff/gully_sched_r11.toml --release` on F11's build:
+  "SIGNOFF PASS gully_sched_r11: 31 passed; not applicable: antenna,
+  levels, faults".
+
+Every own check passed on both releases but one item on release 1.1. The
+floorplan check's rule that the seven core scan chains differ by at most one
+flop fails there (1,566 against 1,563), because the three new demand_acc
+registers join chain 0, the nearest chain of their clock. It stays in
+signoff/pending after three attempts (see Closed and open), and it makes
+`make signoff` exit 1.
 
 ![Routed block of release 1.1 (E9) with the 22 cells that the ECO added marked in red](runs/r11_layout.png)
 
@@ -53,7 +67,8 @@ and the peel controller.
 
 Release 1.0 is commit 538c7b8 (design, flow and views); its views are in
 that commit. It was signed off by F8 (`make signoff` from an empty build
-folder) and F9 (`signoff run --release`), and F10 signed it off again:
+folder) and F9 (`signoff run --release`), and F10 and F11 signed it off
+again:
 
 * F8, `make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`,
   which built every stage from committed files and ran the whole sign-off,
@@ -68,28 +83,29 @@ folder) and F9 (`signoff run --release`), and F10 signed it off again:
   "SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults, record", every own check PASS. Release 1.0's
   configuration no longer compares views, which now belong to release 1.1.
+* F11 (`make signoff`, above) gave release 1.0 the same verdict and
+  figures, every own check PASS.
 
-F10 ran `make signoff` as its two halves, `make signoff-r10` beside the ECO
-stage and `make signoff-r11` once release 1.1's views were committed, in
-one build folder that was empty when F10 started; it is not one
-`make signoff` invocation (runs/r11_release.rst says what ran when).
-Signed off are every check of `signoff` and every own check below for
-release 1.0. Not signed off, and marked as estimates, are the power and IR
-drop figures, which rest on typical-only SRAM views and the specification's
-per-macro estimates.
+F10 ran `make signoff` as its two halves in one build folder, and F11 ran
+it as one command from an empty folder (runs/r11_release.rst says what ran
+when). Signed off are every check of `signoff` for both releases, and every
+own check below except release 1.1's chain balance. Not signed off, and
+marked as estimates, are the power and IR drop figures, which rest on
+typical-only SRAM views and the specification's per-macro estimates.
 
 ## Targets and results
 
 Release 1.0's figures are from release run F8 (`make signoff` at e007c0d
 from an empty build folder), except where F9 is named; F10's rebuild of
-release 1.0 gave the same recorded figures. Release 1.1's are from F10's
-`make signoff-r11` on E9, the ECO stage as committed. Both are recorded in
+release 1.0 gave the same recorded figures, and so did F11's. Release 1.1's
+are from F11 (`make signoff` from an empty build folder), whose figures
+equal F10's, except where F12 is named. Both are recorded in
 runs/signoff.csv. The ECO's goals are at most 100 cells added (22) and at
 most 1,500 nets rerouted (1,244 by sign-off's count; flow/wire_diff.py
 counts 1,323 nets whose DEF wiring changed, 85 of them clock nets written
 again with their rule, and 22 new nets).
 
-| Target | Limit | Release 1.0 (F8) | Release 1.1 (F10) |
+| Target | Limit | Release 1.0 (F8) | Release 1.1 (F11) |
 |---|---|---|---|
 | core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +20.6 / +251.7 / +321.7 ps | +14.3 / +251.2 / +321.7 ps |
 | Setup, shift, SS / TT / FF | 0 ps at 10 ns | +977.7 / +1,042.6 / +1,080.8 ps | +977.7 / +1,042.6 / +1,080.8 ps |
@@ -106,17 +122,17 @@ again with their rule, and 22 new nets).
 | Power on the workload |  | 73.8 mW (estimate, typical-only SRAM views) | 73.8 mW (estimate) |
 | Frame decomposition | at most 4,000 cycles | 1,847 cycles (bench_frame_cycles) | 1,847 cycles |
 | Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 11; 100% lines and branches by the own bench alone; 29 of 30 and 20 of 20 (28 of 30 by the own bench alone); 22 of 22 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 |
-| Equivalence, RTL, crossings, structure | pass | pass | equiv open (116 of 11,407 registers, signoff/pending); rtl, crossings, structure pass |
+| Equivalence, RTL, crossings, structure | pass | pass | pass (equiv 11,395 of 11,395 registers against the patched synthesis, named by make r11-names) |
 | Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,705 at synthesis | 89,486 at synthesis; 22 added by the ECO, 0 removed, 0 resized, 0 moved |
 | Utilization at floorplan | 52% (51.5 to 52.5) | 52.0% (utilization_pct; 52.05% in the floorplan check) | as 1.0 (the floorplan is release 1.0's) |
 | Outline | 1.4:1, die_area_um2 at most 32,400 | core 206.172 x 147.150 um, die 210.492 x 151.470 um, 31,883 um2 | as 1.0 (frozen check: ports, pins, pin order and outline unchanged) |
 | SLVT share | at most 35% of cells | 10.31% | 10.32% |
 | Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.23%, 16.90%, 17.04% | 7.23%, 16.90%, 17.04% |
 | Layers | nothing on M8, M9 or their vias | 0 shapes (stack_shapes) | 0 shapes |
-| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | 8 of 8 chains (1,563 to 1,566 core flops, 419 ring flops); the floorplan check's balance rule fails (signoff/pending) |
+| Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | 8 of 8 chains (1,563 to 1,566 core flops, 419 ring flops); the floorplan check's balance rule fails (signoff/pending, three attempts) |
 | Reset X | no control output X after reset | 11 outputs known (reset_x) | 11 outputs known |
 | Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.53 ps at SS and FF (views_check) | LEF equal to 1.0's; setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.53 ps at SS and FF |
-| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) (F9) | not run: a release run allows no open item, and equiv is open |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) (F9) | SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18 (F12) |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
@@ -147,14 +163,34 @@ Release 1.1 (runs/r11_release.rst, doc/design_review.rst ECO-1 to ECO-8):
   flow/eco_route_touched.tcl finds them, and the stage retries when the
   router leaves a marker between kept nets, which it did once in each run
   (``_055332_`` and ``_087296_``). E9 routed 1,674 nets and sign-off counts 1,244 rerouted (goal at most 1,500).
-* Open: the equivalence check of the final netlist against the patched
-  synthesis (one attempt, signoff/pending). The release's synthesis script
-  on the patched RTL gives wrf_stuff's five total_bits flops, which lose
-  their register name in both netlists, other names, and equiv pairs one of
-  them and, through it, divisor and factor_shift[4:3] with nothing (28
-  registers) and finds 88 registers fed by them different. wrf_stuff is
-  not changed by the patch, and the rtl check passes the final netlist
-  against the patched RTL.
+* Equivalence against the patched synthesis passes (F11). F10 left it
+  open with 116 registers different: the check pairs registers by instance
+  or output net name, and Yosys's generated names (_N_) shift between two
+  syntheses. In the patched synthesis, net ``_001146_`` is a total_bits
+  flop's output; in release 1.0's database it is divisor[6]'s. Attempt 2
+  gave the patched netlist's generated names a prefix of their own
+  (flow/distinct_names.py), which left 28 registers, one total_bits flop
+  unpaired. Attempt 3 names each unnamed register of the patched netlist
+  after its twin in release 1.0's synthesized netlist when a signature
+  without generated names (cell, clock, named registers and ports in its
+  D cone and fan-out) is unique in both (flow/register_map.py, 15 of 24).
+  The check then proves every pair. With two pairs swapped by hand it
+  fails, with 29 registers different. files.synth is the release's
+  synthesis with only names changed (`make r11-names`).
+* Open: the floorplan check's core chain balance on release 1.1 (1,566
+  against 1,563 flops, signoff/pending). Three attempts:
+  * the nearest chain of the flop's own clock, as the ECO's scan rule asks
+    (E9, F11), which puts all three demand_acc flops in chain 0;
+  * only the shortest chains (E10): frame_flag and frame_saturated went
+    ahead of wrf_stuff flops on fill_clk, whose scan inputs needed 13 hold
+    buffers, and the touched-net route ended with 577 markers between kept
+    nets;
+  * only the shortest chains' flops of the same ungated clock (E10b, patch
+    step): 113 and 131 um scan hops, and no chain for the gated holding
+    register.
+
+  What limits it is that the shortest chains have no flop near demand_acc
+  on its clock. Moving released flops between chains was not tried.
 * Of 25 hand-placed mutants of the new logic (checks/eco_mutants.py,
   eco/mutants.toml), the patched bench catches 24. The survivor, swap_seen
   reset to 1, is equivalent by reasoning (no write lands in the first cycle
@@ -227,7 +263,11 @@ under eco/ to build/r11/src and runs
 `signoff run signoff/gully_sched_r11.toml --only lock,design,bench,coverage,mutants`
 on the patched sources (2,263 s at 4 jobs on a loaded machine, most of it
 mutants), and `make eco-mutants`, the hand-placed mutants of the new logic
-(about 330 s at 6 jobs). CI with these two jobs has not been timed yet.
+(about 330 s at 6 jobs). CI of 34cb0b9, the first with both jobs, passed in
+1,183 s on the CI machine. `make names-test` (tests/names/run.sh, about
+1 s) runs the two scripts that name release 1.1's files.synth
+(flow/distinct_names.py and flow/register_map.py) on two small netlists and
+checks that each refuses a bad input.
 
 On a clean clone of e007c0d with an empty HOME, CI took 2,663 s on the
 15-core build machine, beside two flow runs at 12 threads (load up to 16).
@@ -244,8 +284,14 @@ below, and `make signoff`, which rebuilds release 1.0 to GDS with its ECO
 stage, then release 1.1 (`make r11`: the patched sources, their synthesis
 and the ECO stage of flow/eco_r11.mk, which writes the variant r11), builds
 each release's views, and runs the whole sign-off, the idle power run and
-every own check on both (`make signoff-r10` and `make signoff-r11`, which
-`make -j2 signoff` runs side by side). `make r11-netlist-check` judges the
+every own check on both. It builds release 1.0 and the patched netlist
+first (`make eco r11-names`), then runs `make signoff-r10` and
+`make signoff-r11` side by side, each a serial make with its output in
+build/signoff/signoff-r10.log and signoff-r11.log, printed at the end.
+`make r11-names` writes release 1.1's files.synth: the release's synthesis
+of the patched RTL with its generated names given the prefix r11s_ and its
+unnamed registers named after their twins in release 1.0's netlist (see
+runs/r11_release.rst). `make r11-netlist-check` judges the
 patched RTL against its own netlist, `make r11-picture` draws the routed
 block with the new cells marked, and `make r11-wire-diff` counts the nets
 whose wires the ECO changed. It took 1 h 59 min at FLOW_THREADS=12 from an empty build folder on a quiet
@@ -327,6 +373,7 @@ read that proof, so it still lists the mutant as a survivor.
 | sim/ | behavioural models of the three SRAM macros |
 | model/ | bit-exact reference model and its unit tests |
 | tests/cases/ | test cases written by gen_cases.py from the model |
+| tests/names/ | two small netlists and the self-test of flow/distinct_names.py and flow/register_map.py |
 | tb/ | top-level testbench and the four-state reset bench |
 | eco/ | release 1.1 patches to rtl/, tb/, model/ and design.json, the script that applies them, and the hand-placed mutants |
 | checks/ | own checks, scan cell models |
