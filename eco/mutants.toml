@@ -89,7 +89,7 @@ name = "swap_seen_reset_1"
 file = "rtl/demand_acc.sv"
 old = "swap_seen <= 1'b0;"
 new = "swap_seen <= 1'b1;"
-survives = "equivalent: write_valid is reset with it, so no write lands in the first cycle after a core reset, and the extra update there copies the cleared flag into the cleared bit"
+survives = "equivalent, proved by make formal-swap-seen-reset. write_valid is reset with it, so no write lands in the first cycle after a core reset, and the extra update there copies the cleared flag into the cleared bit"
 
 [[mutant]]
 name = "flag_reset_1"

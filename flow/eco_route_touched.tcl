@@ -215,6 +215,84 @@ foreach lines [list [$grid getGridX] [$grid getGridY]] low [list [$die xMin] [$d
 # points, since M1 carries no routing and the flow route put it there.
 set gcells {1 0}
 set first_passes {{7 0} {7 -2} {7 -5}}
+
+# Windows of the nets to route
+# Where eco_route_window_nets is set, only contacts in a window of the first
+# passes that also holds a guide of one of those nets count. Each window is
+# kept as a box of gcell indices {i0 i1 j0 j1}.
+set windows {}
+if {[info exists ::eco_route_window_nets]} {
+  foreach name $::eco_route_window_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
+    }
+    # The guides and the box of the net's pins, which also serves a
+    # database whose guides are gone
+    set boxes [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set corners {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend corners [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend corners [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]
+      }
+    }
+    if {$corners ne {}} {
+      set xs [lmap corner $corners {lindex $corner 0}]
+      set ys [lmap corner $corners {lindex $corner 1}]
+      lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set span {}
+      foreach axis $axes low [list $x0 $y0] high [list $x1 $y1] {
+        lappend span [lindex [gcells_at $low $axis] 0] [lindex [gcells_at $high $axis] end]
+      }
+      lassign $span i0 i1 j0 j1
+      foreach tiling $first_passes {
+        lassign $tiling size offset
+        lappend windows [list [expr {$offset + (($i0 - $offset) / $size) * $size}] \
+          [expr {$offset + (($i1 - $offset) / $size) * $size + $size - 1}] \
+          [expr {$offset + (($j0 - $offset) / $size) * $size}] \
+          [expr {$offset + (($j1 - $offset) / $size) * $size + $size - 1}]]
+      }
+    }
+  }
+  set windows [lsort -unique $windows]
+  if {$windows eq {}} {
+    error "eco_route: the window nets have neither guides nor pins"
+  }
+  set window_gcells [dict create]
+  foreach window $windows {
+    lassign $window i0 i1 j0 j1
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        dict set window_gcells $i,$j 1
+      }
+    }
+  }
+  puts "eco_route: [llength $windows] windows of [llength $::eco_route_window_nets] nets,\
+    [dict size $window_gcells] gcells"
+}
+proc in_windows {x y axes gcells} {
+  lassign $axes x_axis y_axis
+  foreach i [gcells_at $x $x_axis] {
+    foreach j [gcells_at $y $y_axis] {
+      if {[dict exists $gcells $i,$j]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set over {}
 set at_risk {}
 set first_pass_nets 0
@@ -329,6 +407,7 @@ foreach net [$block getNets] {
       incr contacts
       lassign $contact x y
       if {$contact in $safe} continue
+      if {$windows ne {} && ![in_windows $x $y $axes $window_gcells]} continue
       if {![windows_reach $x $y $own $axes $gcells]} {
         set risky 1
       }
@@ -350,6 +429,9 @@ puts "eco_route: [llength $at_risk] kept nets at risk of DRT-1231 in $contacts c
   $first_pass_nets of them in the windows of the first three passes"
 foreach net [concat $over $at_risk] {
   dict set routed [$net getName] $net
+}
+if {[info exists ::eco_route_select_only] && $::eco_route_select_only} {
+  return
 }
 
 # Nets that an earlier run stopped on

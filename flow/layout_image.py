@@ -31,6 +31,7 @@ STRAPS = [("M6", 0xa8bad6, "M6 straps"), ("M7", 0x5a7cb0, "M7 straps")]
 
 MARK_COLOUR = 0xff0000
 MARK_UM = 1.5
+LINE_UM = 0.8
 
 WIDTH_PX = 900
 TEXT_UM = 5.0
@@ -91,7 +92,7 @@ def assign_units(cells):
     return units
 
 
-def main(boxes_path, png_path, database, marked=(), mark_label=""):
+def main(boxes_path, png_path, database, marked=(), mark_label="", lines=()):
     die, cells, macros, straps = read_boxes(boxes_path)
     units = assign_units(cells)
 
@@ -121,6 +122,9 @@ def main(boxes_path, png_path, database, marked=(), mark_label=""):
         sys.exit(f"layout_image: {len(marked) - len(found)} marked cells are not in the database")
     for box in found:
         top.shapes(mark_layer).insert(box.enlarged(MARK_UM, MARK_UM))
+    for x0, y0, x1, y1 in lines:
+        path = db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y1)], LINE_UM)
+        top.shapes(mark_layer).insert(path)
 
     # Legend east of the die
     generator = db.TextGenerator.default_generator()
@@ -196,8 +200,17 @@ def add_comment(png_path, text):
 if __name__ == "__main__":
     if len(sys.argv) not in (4, 6):
         sys.exit("usage: layout_image.py BOXES PNG DATABASE [MARK_FILE LABEL]")
+    # A mark file names cells, one a line, or gives "line X0 Y0 X1 Y1" in um
     names = []
+    lines = []
     if len(sys.argv) == 6:
         with open(sys.argv[4]) as mark_file:
-            names = [line.split()[0] for line in mark_file if line.strip() and not line.startswith("#")]
-    main(sys.argv[1], sys.argv[2], os.path.basename(sys.argv[3]), names, sys.argv[5] if names else "")
+            for line in mark_file:
+                fields = line.split()
+                if not fields or line.startswith("#"):
+                    continue
+                if fields[0] == "line":
+                    lines.append(tuple(float(value) for value in fields[1:5]))
+                else:
+                    names.append(fields[0])
+    main(sys.argv[1], sys.argv[2], os.path.basename(sys.argv[3]), names, sys.argv[5] if names else "", lines)

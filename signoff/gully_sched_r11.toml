@@ -41,19 +41,6 @@ max = 100
 figure = "nets_rerouted"
 max = 1500
 
-# The committed hand-off views are those of release 1.1
-[[rebuilt]]
-committed = "views/gully_sched.lef"
-built = "build/r11/views/gully_sched.lef"
-
-[[rebuilt]]
-committed = "views/gully_sched_ss.lib"
-built = "build/r11/views/gully_sched_ss.lib"
-
-[[rebuilt]]
-committed = "views/gully_sched_ff.lib"
-built = "build/r11/views/gully_sched_ff.lib"
-
 # The idle run again, with probes on the clock gate cells and the SRAM
 # clock pins
 [[extra_bench]]

@@ -193,9 +193,9 @@ Release 1.1 (runs/r11_release.rst, doc/design_review.rst ECO-1 to ECO-8):
   on its clock. Moving released flops between chains was not tried.
 * Of 25 hand-placed mutants of the new logic (checks/eco_mutants.py,
   eco/mutants.toml), the patched bench catches 24. The survivor, swap_seen
-  reset to 1, is equivalent by reasoning (no write lands in the first cycle
-  after a reset, so the extra update copies a cleared flag into a cleared
-  bit); no proof was run.
+  reset to 1, is proved equivalent by `make formal-swap-seen-reset` (see
+  Testing). No write lands in the first cycle after a reset, so the extra
+  update copies a cleared flag into a cleared bit.
 * During F10 a restart of the ECO stage at another thread count started
   release 1.0's post-route ECO stage again, which deleted its GDS. It was
   stopped, the GDS copied back from the stage's own merged GDS (the same
@@ -363,6 +363,19 @@ s1_valid is) changes no reader of that register, which
 tests/formal/wrf_row_amount.sby proves with abc pdr in about 15 s
 (`make formal-wrf-row-amount`, also in CI). The sign-off mutant check does not
 read that proof, so it still lists the mutant as a survivor.
+
+Release 1.1's surviving mutant, swap_seen reset to 1, is proved equivalent
+in the same way by `make formal-swap-seen-reset`, also in CI. The target
+applies the mutant's entry in eco/mutants.toml to a copy of the patched
+demand_acc, and tests/formal/swap_seen_reset.sby puts that copy beside the
+unchanged one. Both start from the same power-up state, take the
+same inputs with reset free in every cycle, and read the same macro words.
+abc pdr proves that every output is equal in every cycle, that both copies
+drive the macros alike, and that the copies differ only in swap_seen and
+only in a cycle with no report write and a cleared flag and bit. It took
+391 s here. With FORMAL_MUTANT=flag_reset_1 the same target fails after one
+step (in_step), and a run with the two step assertions dropped fails on
+frame_saturated after three.
 
 ## Layout of the repository
 
