@@ -16,7 +16,17 @@ gds = "build/flow/results/asap7/gully_sched/r12/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/gully_sched/r11/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers", "logic"]
-reason = "release 1.2 moves two core scan flops between chains by rewiring scan inputs and the scan_out buffer's input on release 1.1's routed database; no cell is added, removed, moved or resized"
+# The logic check reads a changed scan input as a changed input: these are
+# the six flops whose SI the restitch rewires (the two that change chain and
+# the four that now follow another flop). Their D, clock and cell are
+# release 1.1's, and the equiv check proves every register with scan_en at 0.
+except = ["u_wrf_stuff.row_slack[0][12]",
+          "u_wrf_stuff.row_slack[10][20]",
+          "u_wrf_stuff.row_slack[1][12]",
+          "u_wrf_stuff.row_state[22][2]",
+          "u_wrf_stuff.row_slack[21][2]",
+          "u_wrf_stuff.demand_s2[22]"]
+reason = "release 1.2 moves two core scan flops between chains by rewiring scan inputs on release 1.1's routed database; no cell is added, removed, moved or resized, so only the scan inputs of the six flops listed differ"
 
 [[goal]]
 figure = "cells_added"
