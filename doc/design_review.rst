@@ -470,3 +470,96 @@ E7, F10 and F11 are the run records under runs/.
        shortest chains (E10) needed 13 hold buffers on wrf_stuff scan
        inputs and its route did not converge, and the shortest chains'
        flops of the same ungated clock (E10b) lay 113 and 131 um away
+
+Release 1.2 review (core chains rebalanced, metal-only)
+=======================================================
+
+Release 1.2 restitches the core scan chains of release 1.1's routed
+database so that they differ by at most one flop, moving only scan
+connections. The findings below come from a review of the change's plan
+against the requirements and the release 1.1 flow, checks, configurations
+and records. E12 and F13 are the run records in runs/r12_release.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 18 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - MO-1
+     - A chain end that moves becomes a port register of ``scan_in`` or
+       ``scan_out`` that no screen covered. Release 1.0's worst hold was a
+       ``scan_in`` hop (+2.2 ps at FF), and some tree branches sit about
+       60 ps off the mean against the 58.8 ps port skew limit.
+     - high
+     - The screen (flow/eco_r12_screen.tcl) times hold from the port at an
+       input delay of 0 and checks the clock arrival of every new head or
+       last flop against the mean at SS, TT and FF. Port-side buffers stay
+       with the port and only their wire moves.
+     - screen of E12 and F13; sign-off hold and clocks (port skew) and
+       port_skew_ps on release 1.2
+     - closed: the screen rejected the first choice, whose ``scan_in[1]``
+       hop had 9.55 ps of hold at FF, and the move chosen leaves every
+       chain end as released
+   * - MO-2
+     - The floorplan check fails a chain that ends on a flop that samples
+       the other clock, and taking only the last flop of a chain can leave
+       it ending on one.
+     - high
+     - The restitch applies the floorplan check's own rule to every chain
+       end it makes, and the scan shift and floorplan checks read the new
+       chain list.
+     - floorplan check and scan_shift on release 1.2's chain list
+     - closed in E12 and F13 (see runs/r12_release.rst)
+   * - MO-3
+     - The release 1.1 route stage takes up every kept net whose wire meets
+       a scan pin away from its access points anywhere on the die (1,575
+       nets in E9), most of them released scan hops whose hold a
+       metal-only change cannot buffer.
+     - high
+     - The selection is run on release 1.1's final database first and
+       counted (1,524 nets over the whole die), then limited to the
+       windows of the first three router passes that hold a changed net
+       (48 nets). Hold is timed through every rerouted net after the route
+       (flow/eco_r12_hold.tcl), and the goal is at most 1,000 nets.
+     - selection count, route and hold of E12 and F13; the nets_rerouted
+       goal and sign-off hold
+     - closed: the route took 54 nets to 0 markers with no DRT-1231, and
+       hold through every rerouted net is at least +15.9 ps at FF
+   * - MO-4
+     - The older releases' sign-off targets depend on their ECO stages,
+       and a stage deletes its results as it starts, so running them
+       beside ``make signoff`` can delete release 1.2's start database.
+     - high
+     - ``make signoff`` builds every stage of the three releases in one
+       serial make, then runs the three releases' checks side by side with
+       their own logs, and takes its exit status from release 1.2 alone.
+     - release run F13 from an empty build folder in a clone held at one
+       commit
+     - see runs/r12_release.rst (F13)
+   * - MO-5
+     - SDFH has only QN, so every changed hop loads a flop's functional
+       output, possibly on a path with +14.3 ps of setup at SS.
+     - low
+     - The screen times setup through every changed driver at SS in func,
+       with each changed net loaded by a wire of its pins' spread, and
+       checks slew and capacitance.
+     - screen of E12 and F13; sign-off slack and electrical on release
+       1.2
+     - closed: setup through the changed drivers is at least +221 ps at SS
+       in the screen, and slew and capacitance have no violation
+   * - MO-6
+     - A 10 ps margin on estimated parasitics does not ensure hold with
+       extracted ones.
+     - low
+     - The screen uses release 1.1's extracted parasitics with the changed
+       nets left without wires, and hold is timed again with the final
+       extracted parasitics after the route.
+     - per-connection hold before and after the route in
+       runs/r12_release.rst
+     - closed: every changed connection has at least +11.5 ps at FF before
+       the route and at least +15.9 ps after it

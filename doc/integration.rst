@@ -331,24 +331,64 @@ There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
 hold the ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain
 crosses clocks.
 
+The tester clocks every pattern through the longest chain, which is 1,564
+flops in releases 1.0 and 1.2 and 1,566 in release 1.1. Release 1.2 moves
+two flops out of chain 0 (one to chain 1 and one to chain 2), so the chain
+lengths and the order of chains 0 to 2 differ from release 1.1's.
+
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops (F8)
-   * - 0, 1, 2, 4, 5
+     - Release 1.0 (F8)
+     - Release 1.1 (F11)
+     - Release 1.2 (F13)
+   * - 0
      - ``core_clk``
      - 1,563
-   * - 3, 6
+     - 1,566
+     - 1,564
+   * - 1
      - ``core_clk``
+     - 1,563
+     - 1,563
+     - 1,564
+   * - 2
+     - ``core_clk``
+     - 1,563
+     - 1,563
+     - 1,564
+   * - 3
+     - ``core_clk``
+     - 1,564
+     - 1,564
+     - 1,564
+   * - 4
+     - ``core_clk``
+     - 1,563
+     - 1,564
+     - 1,564
+   * - 5
+     - ``core_clk``
+     - 1,563
+     - 1,563
+     - 1,563
+   * - 6
+     - ``core_clk``
+     - 1,564
+     - 1,564
      - 1,564
    * - 7
      - ``ring_clk``
      - 418
+     - 419
+     - 419
 
 The flow writes the order of each chain to scan_chains.txt beside its
-results, and the chains are rebuilt by every run. ASAP7's scan flop has only
+results, and the chains are rebuilt by every run. For release 1.1 and 1.2
+the ECO stages write it beside their own results (build/flow/results/
+asap7/gully_sched/r11 and r12). ASAP7's scan flop has only
 an inverted output, so each flop inverts the bit it passes on, and a pattern
 comes out inverted after a chain with an odd number of flops.
 
