@@ -126,14 +126,14 @@ SIGNOFF_FLAGS ?=
 R11_VIEWS = build/r11/views
 R11_CHECKS = CHECK_GDS=$(R11_RESULTS)/6_final.gds CHECK_FINAL_ODB=$(R11_RESULTS)/6_final.odb \
   CHECK_CTS_ODB=$(R11_RESULTS)/6_final.odb CHECK_SPEF=$(R11_RESULTS)/6_final.spef \
-  SCAN_NETLIST=$(R11_RESULTS)/6_final.v SCAN_CHAINS=$(R11_RESULTS)/scan_chains.txt \
+  SCAN_NETLIST=$(R11_RESULTS)/6_final.v SCAN_CHAINS=$(R11_RESULTS)/scan_chains.txt SCAN_WORK=build/r11/scan \
   PLACED_ODB=$(R11_RESULTS)/6_final.odb VIEWS_RESULTS=$(R11_RESULTS) VIEWS_OUT=$(R11_VIEWS) \
   RESET_X_OUT=build/r11/reset_x RESET_X_FLAGS="$(addprefix --rtl-override $(R11_SOURCES)/rtl/,$(R11_RTL_CHANGED))"
 R11_RTL_CHANGED = $(notdir $(RTL_FILES))
 R12_VIEWS = build/r12/views
 R12_CHECKS = CHECK_GDS=$(R12_RESULTS)/6_final.gds CHECK_FINAL_ODB=$(R12_RESULTS)/6_final.odb \
   CHECK_CTS_ODB=$(R12_RESULTS)/6_final.odb CHECK_SPEF=$(R12_RESULTS)/6_final.spef \
-  SCAN_NETLIST=$(R12_RESULTS)/6_final.v SCAN_CHAINS=$(R12_RESULTS)/scan_chains.txt \
+  SCAN_NETLIST=$(R12_RESULTS)/6_final.v SCAN_CHAINS=$(R12_RESULTS)/scan_chains.txt SCAN_WORK=build/r12/scan \
   PLACED_ODB=$(R12_RESULTS)/6_final.odb VIEWS_RESULTS=$(R12_RESULTS) VIEWS_OUT=$(R12_VIEWS) \
   RESET_X_OUT=build/r12/reset_x RESET_X_FLAGS="$(addprefix --rtl-override $(R11_SOURCES)/rtl/,$(R11_RTL_CHANGED))"
 R10_CHECKS = CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef
@@ -262,6 +262,10 @@ formal-swap-seen-reset: r11-sources
 SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
+# Each release's checks run side by side in make signoff, so each takes a
+# work folder of its own.
+SCAN_WORK ?= build/scan/run
+
 scan-shift:
 	python3 checks/scan_shift.py $(if $(SCAN_ODB),--odb $(SCAN_ODB),--netlist $(SCAN_NETLIST)) \
-	  --chains $(SCAN_CHAINS)
+	  --chains $(SCAN_CHAINS) --work $(SCAN_WORK)

@@ -514,7 +514,9 @@ and records. E12 and F13 are the run records in runs/r12_release.rst.
        end it makes, and the scan shift and floorplan checks read the new
        chain list.
      - floorplan check and scan_shift on release 1.2's chain list
-     - closed in E12 and F13 (see runs/r12_release.rst)
+     - closed: the floorplan check passes 42 of 42 on release 1.2 in E12
+       and F13, and scan_shift traces all 8 chains (F13's scan_shift
+       passed when run again in its own folder)
    * - MO-3
      - The release 1.1 route stage takes up every kept net whose wire meets
        a scan pin away from its access points anywhere on the die (1,575
@@ -540,7 +542,11 @@ and records. E12 and F13 are the run records in runs/r12_release.rst.
        their own logs, and takes its exit status from release 1.2 alone.
      - release run F13 from an empty build folder in a clone held at one
        commit
-     - see runs/r12_release.rst (F13)
+     - partly: F13 built every stage once, in order, and signed off all
+       three releases, but the checks side by side still shared
+       scan_shift's work folder, and that check failed on releases 1.1
+       and 1.2. Each release now has its own folder, and both pass when
+       run again on F13's build; a whole run with the fix is pending
    * - MO-5
      - SDFH has only QN, so every changed hop loads a flop's functional
        output, possibly on a path with +14.3 ps of setup at SS.

@@ -186,3 +186,131 @@ paths with the same clock arrivals; sign-off times shift itself.
    connection is a straight red line from driver to load. The pair in the
    north-west is the first move and its chain 0 hop, the long line south of
    it the second move's hops to chain 2.
+
+Sign-off of E12
+===============
+
+``make checks-r12 SIGNOFF_JOBS=7`` on E12's database, beside the start of
+F13, ended::
+
+   SIGNOFF FAIL gully_sched_r12 (not signed off): 29 passed; failed: frozen, record; not applicable: antenna, levels, faults
+   FAIL  frozen   7 of 8 items passed
+         fail logic: 6 changes: u_wrf_stuff.demand_s2[22] (its cell or an input differs), ...
+   PASS  goals    7 of 7 items passed
+   ERROR record   runs/signoff.csv has no row for gully_sched_r12
+
+The logic check reads a changed scan input as a changed input, so the six
+flops whose SI the restitch rewires are now listed under [frozen] except
+with their reason, and ``--only frozen`` then passed 9 of 9 ("logic:
+frozen.except allows 6 changes"). The record check needs a recording run,
+which F13 is. Its figures: cells_added, cells_removed, cells_resized and
+cells_moved 0, nets_rerouted 22 (goal at most 1,000), and every slack equal
+to release 1.1's in F11 (setup func SS +14.3 ps, hold FF +9.7 ps). Every
+own check passed, the floorplan check's core chain balance included
+("lengths 1564 1564 1564 1564 1564 1563 1564"), with port_skew_ps 41.6 ps,
+idle_power_pct 14.20%, slvt_pct 10.32% and scan_shift 8 of 8.
+
+F13: the release run
+====================
+
+F13 is ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone held at 6fa52bd for the whole run, with build/ a link to an empty
+folder. It started at 17:55 and ended at 22:25 (4 h 30 min). The serial
+make built release 1.0 to its post-route ECO stage (done at 19:58), release
+1.1's patched sources, synthesis, names and ECO stage (20:47), and release
+1.2's stage (21:18), then ran the three releases' checks side by side with
+five sign-off jobs each.
+
+Release 1.0's and 1.1's final netlists and release 1.1's chain list equal
+F11's (SHA-1 of base/6_final.v 133d7bfb10e2, eco/6_final.v 6c97261eea1b,
+r11/6_final.v 53c83c94f3e8), and release 1.1's route stage logged the same
+selection (1,575 kept nets at risk over the whole die), the same retry and
+1,674 nets routed. Release 1.2's stage logged what E12 did, line for line in
+the choice, screen, selection, route and hold, and its netlist, chain list
+and views equal E12's (r12/6_final.v 7db5cd9cee80; the three committed
+views byte for byte).
+
+Verdicts::
+
+   SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gully_sched_r11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gully_sched_r12: 30 passed; not applicable: antenna, levels, faults, record
+   make signoff: release 1.0 exit 0, release 1.1 exit 2, release 1.2 exit 1
+
+Release 1.2's sign-off judged the frozen check 9 of 9 (base_layers and
+logic kept, the six rewired flops listed), the goals 7 of 7 (cells_added,
+cells_removed, cells_resized and cells_moved 0, nets_rerouted 22) and the
+committed views equal to the ones it built. Every own check passed on
+release 1.0. On releases 1.1 and 1.2 every own check passed but scan_shift,
+and release 1.1's chain balance failed as listed. On release 1.2 the
+floorplan check passed 42 of 42, the chain balance included ("lengths 1564
+1564 1564 1564 1564 1563 1564"), with idle_power_pct 14.20%, slvt_pct
+10.32%, utilization_pct 52.0, port_skew_ps 41.6 ps, reset_x and views_check
+passing.
+
+scan_shift failed on releases 1.1 and 1.2 because both compiled their
+Verilator models in one work folder (build/scan/run) at the same time, and
+the compiler crashed on files that the other run was rewriting::
+
+   FAIL scan_shift: verilator failed with 2, see /var/cache/gully/c/scan/run/verilator.log
+   c++: internal compiler error: Segmentation fault signal terminated program cc1plus
+
+Release 1.0's scan_shift, which ran earlier, passed. The Makefile now gives
+each release's scan_shift a work folder of its own (SCAN_WORK). Run again
+by hand on F13's build with those folders, both pass::
+
+   scan_shift: 104 s in all   PASS scan_shift   (release 1.1, build/r11/scan)
+   scan_shift: 108 s in all   PASS scan_shift   (release 1.2, build/r12/scan)
+
+So F13's ``make signoff`` exited 1, for this race alone. A ``make signoff``
+from an empty build folder with the fix was not run, since it takes four
+and a half hours; it is listed in signoff/pending.
+
+The report items are in runs/f13_r10_report_excerpt.txt,
+runs/f13_r11_report_excerpt.txt and runs/f13_r12_report_excerpt.txt.
+
+Worst slack in each mode and corner, before (release 1.1, F11 and F13) and
+after (release 1.2, F13), from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup func SS / TT / FF
+     - +14.3 / +251.2 / +321.7 ps
+     - +14.3 / +251.2 / +321.7 ps
+   * - Setup shift SS / TT / FF
+     - +977.7 / +1,042.6 / +1,080.8 ps
+     - +977.7 / +1,042.6 / +1,080.8 ps
+   * - Hold func and shift SS / TT / FF
+     - +32.4 / +19.6 / +9.7 ps
+     - +32.4 / +19.6 / +9.7 ps
+   * - Port register skew (port_skew_ps)
+     - 41.6 ps
+     - 41.6 ps
+   * - nets_rerouted
+     - 1,244 (from release 1.0)
+     - 22 (from release 1.1)
+
+No worst path moved: the changed connections are scan hops with at least
++15.9 ps of hold, and the changed drivers have over 200 ps of setup.
+
+F14: the release bars
+=====================
+
+F14 is ``signoff run signoff/gully_sched_r12.toml -j 8 --release`` on F13's
+build, started once release 1.2's recording run had written its figures
+(22:11, 29 min)::
+
+   SIGNOFF PASS gully_sched_r12: 31 passed; not applicable: antenna, levels, faults
+   PASS  mutants      all: 93.333 % (at least 85), 28 of 30 caught
+                      control: 100 % (at least 70), 20 of 20 caught
+   PASS  record       18 of 18 items passed
+
+The two surviving mutants are release 1.0's (the filling unit's gate enable
+and the row-update amount, which tests/formal/wrf_row_amount.sby proves
+equivalent). The report items are in runs/f14_r12_release_report_excerpt.txt.
+runs/signoff.csv gains release 1.2's rows from F13, and release 1.0's and
+1.1's rows are unchanged.

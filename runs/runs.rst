@@ -491,6 +491,36 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 judged
      -
      - r11_release.rst
+   * - E12
+     - b059552 (working checkout, build of E11)
+     - make r12 FLOW_THREADS=8: release 1.2's restitch, screen (one choice rejected at 9.55 ps of hold), selection (1,524 kept nets over the die, 48 in the changed nets' windows), route of 54 nets to 0 markers; checks-r12: 29 passed, frozen failed on logic before the six rewired flops were listed (then 9 of 9), record needed a recording run; every own check PASS, chain balance included
+     - +14.3 (SS, sign-off)
+     -
+     - +9.7 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - r12_release.rst
+   * - F13
+     - 6fa52bd, clone held at that commit
+     - make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder, 4 h 30 min: release 1.0 SIGNOFF PASS (28 passed), release 1.1 SIGNOFF PASS (29 passed), release 1.2 SIGNOFF PASS (30 passed; goals met, 22 nets rerouted); every own check PASS but scan_shift on releases 1.1 and 1.2, which raced for one work folder (passes when run again apart), and release 1.1's listed chain balance; make signoff exit 1
+     - +20.6 / +14.3 / +14.3 (SS, sign-off, 1.0 / 1.1 / 1.2)
+     -
+     - +2.2 / +9.7 / +9.7 (FF, sign-off, 1.0 / 1.1 / 1.2)
+     -
+     - 0 judged
+     -
+     - r12_release.rst
+   * - F14
+     - as F13
+     - signoff run --release on release 1.2 (F13's build): SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; coverage 100%; record 18 of 18
+     - +14.3 (SS, sign-off)
+     -
+     - +9.7 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - r12_release.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -31,3 +31,19 @@ gully_sched_r11,setup_slack_ns,0.014325
 gully_sched_r11,synth_cells,89486
 gully_sched_r11,timed_endpoints,47856
 gully_sched_r11,wire_length_um,590824
+gully_sched_r12,bench_frame_cycles,1847
+gully_sched_r12,bench_idle_end_ns,21911
+gully_sched_r12,bench_idle_start_ns,16031
+gully_sched_r12,cell_area_um2,12341.1
+gully_sched_r12,core_area_um2,30338.2
+gully_sched_r12,die_area_um2,31883.2
+gully_sched_r12,excepted_endpoints,736
+gully_sched_r12,exceptions,12
+gully_sched_r12,hold_slack_ns,0.00967
+gully_sched_r12,max_delays_ns,1.176
+gully_sched_r12,period_ns,1.176
+gully_sched_r12,power_mw,73.822
+gully_sched_r12,setup_slack_ns,0.014325
+gully_sched_r12,synth_cells,89486
+gully_sched_r12,timed_endpoints,47856
+gully_sched_r12,wire_length_um,590918
