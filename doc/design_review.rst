@@ -478,7 +478,7 @@ Release 1.2 restitches the core scan chains of release 1.1's routed
 database so that they differ by at most one flop, moving only scan
 connections. The findings below come from a review of the change's plan
 against the requirements and the release 1.1 flow, checks, configurations
-and records. E12 and F13 are the run records in runs/r12_release.rst.
+and records. E12, F13 and F15 are the run records in runs/r12_release.rst.
 
 .. list-table::
    :header-rows: 1
@@ -540,13 +540,13 @@ and records. E12 and F13 are the run records in runs/r12_release.rst.
      - ``make signoff`` builds every stage of the three releases in one
        serial make, then runs the three releases' checks side by side with
        their own logs, and takes its exit status from release 1.2 alone.
-     - release run F13 from an empty build folder in a clone held at one
-       commit
-     - partly: F13 built every stage once, in order, and signed off all
-       three releases, but the checks side by side still shared
-       scan_shift's work folder, and that check failed on releases 1.1
-       and 1.2. Each release now has its own folder, and both pass when
-       run again on F13's build; a whole run with the fix is pending
+     - release runs F13 and F15 from an empty build folder, each in a
+       clone held at one commit
+     - closed: F15 built every stage once, in order, signed off all three
+       releases, passed every own check of release 1.2 and exited 0.
+       F13 had exited 1, since the checks side by side still shared
+       scan_shift's work folder and that check failed on releases 1.1 and
+       1.2; each release now has its own folder
    * - MO-5
      - SDFH has only QN, so every changed hop loads a flop's functional
        output, possibly on a path with +14.3 ps of setup at SS.

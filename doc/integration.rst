@@ -343,7 +343,7 @@ lengths and the order of chains 0 to 2 differ from release 1.1's.
      - Clock
      - Release 1.0 (F8)
      - Release 1.1 (F11)
-     - Release 1.2 (F13)
+     - Release 1.2 (F13, F15)
    * - 0
      - ``core_clk``
      - 1,563

@@ -1,6 +1,6 @@
-===========================================================
-Release 1.2: core scan chains rebalanced, metal-only (E12, F13, F14)
-===========================================================
+======================================================================
+Release 1.2: core scan chains rebalanced, metal-only (E12, F13 to F16)
+======================================================================
 
 Release 1.1 left the seven core chains at 1,566, 1,563, 1,563, 1,564, 1,564,
 1,563 and 1,564 flops, and the floorplan check's balance rule (at most one
@@ -17,7 +17,9 @@ through every rerouted net with the extracted parasitics
 
 E12 is the stage's first run, in the working checkout on release 1.1's
 database as E11 built it (the stage ran 17:02 to 17:32 at FLOW_THREADS = 8).
-F13 is the release run and F14 the ``--release`` run; their sections follow.
+F13 is the first release run and F14 its ``--release`` run. F15 repeats the
+release run with each release's scan_shift in a work folder of its own, and
+F16 is its ``--release`` run. Their sections follow.
 
 The moves
 =========
@@ -314,3 +316,78 @@ and the row-update amount, which tests/formal/wrf_row_amount.sby proves
 equivalent). The report items are in runs/f14_r12_release_report_excerpt.txt.
 runs/signoff.csv gains release 1.2's rows from F13, and release 1.0's and
 1.1's rows are unchanged.
+
+F15: the release run with a scan_shift folder for each release
+==============================================================
+
+F15 is ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone held at 262bd00 for the whole run, with build/ a link to an empty
+folder on a machine that held no earlier build. It started at 23:23 and
+ended at 03:03 (3 h 40 min). From the stage stamps: release 1.0 reached
+GDS at 00:27 and its post-route ECO at 01:05, release 1.1's patched
+sources, synthesis and names were done at 01:08 and its ECO stage at 01:44,
+and release 1.2's stage at 02:07. The three releases' checks then ran side
+by side with five sign-off jobs each, from 02:07 to 03:03.
+
+The four final netlists equal F13's and F11's (SHA-1 of base/6_final.v
+133d7bfb10e2, eco/6_final.v 6c97261eea1b, r11/6_final.v 53c83c94f3e8,
+r12/6_final.v 7db5cd9cee80). Release 1.1's route stage logged the same
+selection (1,575 kept nets at risk), the same retry (one marker between the
+kept nets ``_055332_`` and ``_087296_``) and 1,674 nets routed. Release
+1.2's stage logged what E12 and F13 did: the first choice rejected at
+9.55 ps of hold at FF, the second passing in all five screen sessions,
+1,524 kept nets at risk over the whole die and 48 in the changed nets'
+windows, 54 nets routed with 0 markers, and hold through the 37 rerouted
+nets on hold paths at least +15.92 ps at FF and +42.41 ps at SS, in func
+and in merged mode.
+
+Verdicts and the make's last line::
+
+   SIGNOFF PASS gully_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gully_sched_r11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gully_sched_r12: 30 passed; not applicable: antenna, levels, faults, record
+   make signoff: release 1.0 exit 0, release 1.1 exit 2, release 1.2 exit 0
+
+``make signoff`` exited 0. Release 1.2's sign-off judged the frozen check 9
+of 9, the goals met (cells_added, cells_removed, cells_resized and
+cells_moved 0, nets_rerouted 22) and the committed views equal to the ones
+it built (rebuilt 3 of 3). Every own check passed on releases 1.0 and 1.2.
+On release 1.1 every own check passed but the listed chain balance
+("FAIL core chains balanced: lengths 1566 1563 1563 1564 1564 1563 1564",
+41 of 42), which is why its checks exited 2. scan_shift ran in each
+release's own work folder and passed on all three (8 of 8 chains; 82, 84
+and 87 s). On release 1.2 the floorplan check passed 42 of 42 ("PASS core
+chains balanced: lengths 1564 1564 1564 1564 1564 1563 1564"), with
+idle_power_pct 14.20%, slvt_pct 10.32%, utilization_pct 52.0, port_skew_ps
+41.6 ps, stack_shapes 0, reset_x (11 outputs known) and views_check passing.
+
+Worst slack from sign-off equals F13's in every mode and corner, for each
+release: release 1.2 setup func +14.3 / +251.2 / +321.7 ps and shift
++977.7 / +1,042.6 / +1,080.8 ps at SS / TT / FF, hold +32.4 / +19.6 /
++9.7 ps; release 1.0 setup +20.6 ps at SS and hold +2.2 ps at FF. The
+recording run wrote runs/signoff.csv again with the same content as the
+committed file. The report items are in runs/f15_r10_report_excerpt.txt,
+runs/f15_r11_report_excerpt.txt and runs/f15_r12_report_excerpt.txt; apart
+from the build folder's path they equal F13's, line for line.
+
+F16: the release bars on F15's build
+====================================
+
+F16 is ``signoff run signoff/gully_sched_r12.toml -j 8 --release`` in F15's
+clone, started once release 1.2's recording run had written its figures
+(02:49 to 03:14, 24 min, beside the other releases' checks)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gully_sched_r12: 31 passed; not applicable: antenna, levels, faults
+
+and from its report::
+
+   mutants    pass all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   mutants    pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   coverage   pass lines: 100 % (at least 90), 1139 of 1139 covered
+   coverage   pass branches: 100 % (at least 90), 563 of 563 covered
+
+The survivors are F14's, release 1.0's two (the filling unit's gate enable
+and the row-update amount). The report items are in
+runs/f16_r12_release_report_excerpt.txt and equal F14's apart from the
+build folder's path.

@@ -521,6 +521,26 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 judged
      -
      - r12_release.rst
+   * - F15
+     - 262bd00, clone held at that commit
+     - make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder, 3 h 40 min: release 1.0 SIGNOFF PASS (28 passed), release 1.1 SIGNOFF PASS (29 passed), release 1.2 SIGNOFF PASS (30 passed; goals met, 22 nets rerouted); every own check PASS on releases 1.0 and 1.2, scan_shift in each release's own folder included, and on release 1.1 all but its listed chain balance; make signoff exit 0; netlists equal F13's
+     - +20.6 / +14.3 / +14.3 (SS, sign-off, 1.0 / 1.1 / 1.2)
+     -
+     - +2.2 / +9.7 / +9.7 (FF, sign-off, 1.0 / 1.1 / 1.2)
+     -
+     - 0 judged
+     -
+     - r12_release.rst
+   * - F16
+     - as F15
+     - signoff run --release on release 1.2 (F15's build): SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; coverage 100%; record 18 of 18
+     - +14.3 (SS, sign-off)
+     -
+     - +9.7 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - r12_release.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -34,28 +34,36 @@ and synthesis are release 1.1's (flow/eco_r12.mk, runs/r12_release.rst).
 The seven core chains go from 1,566, 1,563, 1,563, 1,564, 1,564, 1,563 and
 1,564 flops to six of 1,564 and one of 1,563.
 
-Release 1.2 is signed off by `signoff` at commit 6fa52bd, with one item
-open in the project's own checks. The release runs:
+Release 1.2 is **signed off** at commit 262bd00, with every own check
+passing. The commit after it adds the run records. The release runs:
 
-* F13, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a clone held
-  at 6fa52bd, from an empty build folder (4 h 30 min). It rebuilt releases
-  1.0 and 1.1 with netlists equal to F11's, then release 1.2's stage, whose
-  netlist, chain list and views equal E12's, and ran the three releases'
-  checks side by side: "SIGNOFF PASS gully_sched: 28 passed", "SIGNOFF
-  PASS gully_sched_r11: 29 passed" and "SIGNOFF PASS gully_sched_r12: 30
-  passed; not applicable: antenna, levels, faults, record". Release 1.2's
-  frozen check kept base layers and logic with only the six rewired flops
-  listed, and its goals were met (0 cells added, removed, resized or moved;
-  22 nets rerouted against at most 1,000).
-* F14, `signoff run signoff/gully_sched_r12.toml --release` on F13's
-  build: "SIGNOFF PASS gully_sched_r12: 31 passed; not applicable: antenna, levels, faults", with mutants 28 of 30 and 20 of 20 by the own bench alone, coverage 100% of lines and branches, and record 18 of 18 (F13's recorded figures).
+* F15, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a clone held
+  at 262bd00, from an empty build folder (3 h 40 min), exit 0. It rebuilt
+  releases 1.0 and 1.1 with netlists equal to F11's and F13's, then release
+  1.2's stage, whose netlist, chain list and views equal E12's and F13's,
+  and ran the three releases' checks side by side: "SIGNOFF PASS
+  gully_sched: 28 passed", "SIGNOFF PASS gully_sched_r11: 29 passed" and
+  "SIGNOFF PASS gully_sched_r12: 30 passed; not applicable: antenna,
+  levels, faults, record", and "make signoff: release 1.0 exit 0, release
+  1.1 exit 2, release 1.2 exit 0". Release 1.2's frozen check kept base
+  layers and logic with only the six rewired flops listed, its goals were
+  met (0 cells added, removed, resized or moved; 22 nets rerouted against
+  at most 1,000), and every own check passed, the floorplan check's chain
+  balance ("lengths 1564 1564 1564 1564 1564 1563 1564") and scan_shift
+  (8 of 8 chains) included. Release 1.1's checks exit 2 for its listed
+  chain balance alone.
+* F16, `signoff run signoff/gully_sched_r12.toml --release` on F15's
+  build (24 min): "SIGNOFF PASS gully_sched_r12: 31 passed; not
+  applicable: antenna, levels, faults", with mutants 28 of 30 and 20 of 20
+  by the own bench alone, coverage 100% of lines and branches, and record
+  18 of 18 (F15's recorded figures).
 
-Every own check of release 1.2 passed in F13, the floorplan check's chain
-balance included, except scan_shift. Releases 1.1 and 1.2 ran scan_shift
-side by side in one work folder and the compiler crashed, so F13's `make
-signoff` exited 1. With a work folder for each release (commit after
-6fa52bd) both pass on F13's build, but a whole `make signoff` from an empty
-folder with that fix has not been run (signoff/pending r12_make_signoff).
+F13 (clone held at 6fa52bd, 4 h 30 min) signed off the three releases with
+the same verdicts and figures, and F14 (`--release` on its build) passed
+with 31. F13's `make signoff` exited 1, though: releases 1.1 and 1.2 ran
+scan_shift side by side in one work folder and the compiler crashed. Since
+262bd00 each release's scan_shift has a work folder of its own (SCAN_WORK
+in the Makefile), and F15 passed it on all three.
 
 ![Routed block of release 1.2 (E12) with the six changed scan connections marked in red](runs/r12_layout.png)
 
@@ -143,12 +151,12 @@ equal F10's, except where F12 is named. Both are recorded in
 runs/signoff.csv. The ECO's goals are at most 100 cells added (22) and at
 most 1,500 nets rerouted (1,244 by sign-off's count; flow/wire_diff.py
 counts 1,323 nets whose DEF wiring changed, 85 of them clock nets written
-again with their rule, and 22 new nets). Release 1.2's are from F13, except
-where F14 is named, and equal E12's. Its goals are 0 cells added, removed,
+again with their rule, and 22 new nets). Release 1.2's are from F15, except
+where F16 is named, and equal F13's and E12's. Its goals are 0 cells added, removed,
 resized or moved (0 each) and at most 1,000 nets rerouted (22 by sign-off's
 count; flow/wire_diff.py counts 26 nets whose DEF wiring changed in E12).
 
-| Target | Limit | Release 1.0 (F8) | Release 1.1 (F11) | Release 1.2 (F13) |
+| Target | Limit | Release 1.0 (F8) | Release 1.1 (F11) | Release 1.2 (F15) |
 |---|---|---|---|---|
 | core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +20.6 / +251.7 / +321.7 ps | +14.3 / +251.2 / +321.7 ps | +14.3 / +251.2 / +321.7 ps |
 | Setup, shift, SS / TT / FF | 0 ps at 10 ns | +977.7 / +1,042.6 / +1,080.8 ps | +977.7 / +1,042.6 / +1,080.8 ps | +977.7 / +1,042.6 / +1,080.8 ps |
@@ -175,7 +183,7 @@ count; flow/wire_diff.py counts 26 nets whose DEF wiring changed in E12).
 | Scan chains | a shift through all 8 | 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops) | 8 of 8 chains (1,563 to 1,566 core flops, 419 ring flops); the floorplan check's balance rule fails (signoff/pending, three attempts) | 8 of 8 chains (six of 1,564 and one of 1,563 core flops, 419 ring flops); balance rule met |
 | Reset X | no control output X after reset | 11 outputs known (reset_x) | 11 outputs known | 11 outputs known |
 | Hand-off views | LEF and Liberty agree with the block | pins and layers as specified; setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.53 ps at SS and FF (views_check) | LEF equal to 1.0's; setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.53 ps at SS and FF | LEF equal to 1.1's; setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.53 ps at SS and FF |
-| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) (F9) | SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18 (F12) | SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18 (F14) |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 and coverage 100% by the own bench alone; record within 2% (18 of 18) (F9) | SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18 (F12) | SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18 (F16) |
 
 The cell count is the largest miss against the estimate. The plan estimated
 44,000 cells at synthesis and the specification about 50,000 placed, while
@@ -215,6 +223,10 @@ Release 1.2 (runs/r12_release.rst, doc/design_review.rst MO-1 to MO-6):
   scan_en at 0.
 * Release 1.1's surviving mutant (swap_seen reset to 1) is proved
   equivalent by `make formal-swap-seen-reset`, in CI.
+* `make signoff` from an empty build folder exits 0 (F15). The first
+  release run, F13, exited 1 because the checks of releases 1.1 and 1.2,
+  side by side, compiled their scan_shift models in one work folder; each
+  release now has its own (SCAN_WORK).
 
 Release 1.1 (runs/r11_release.rst, doc/design_review.rst ECO-1 to ECO-8):
 
@@ -388,7 +400,7 @@ runs/r11_release.rst). `make r11-netlist-check` judges the
 patched RTL against its own netlist, `make r11-picture` and
 `make r12-picture` draw the routed block with each release's changes
 marked, and `make r11-wire-diff` and `make r12-wire-diff` count the nets
-whose wires each ECO changed. The latest release run, F13, took 4 h 30 min
+whose wires each ECO changed. The latest release run, F15, took 3 h 40 min
 at FLOW_THREADS=8 from an empty build folder, and it runs outside CI. build/ may be a link to a folder outside the checkout. Every
 result is rebuilt from committed files, and a stage runs again only when the
 content of its inputs or its command changes. The thread count is part of the
