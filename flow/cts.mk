@@ -23,3 +23,10 @@ export PORT_SKEW_TARGET = 20
 # Delay buffers of the trunk's feed that the SRAM tree taps ahead of
 # (post_cts.tcl), about 25 ps each at the slow corner
 export SRAM_TAP_LEVELS = 4
+
+# Groups of the free register tree's registers behind a leaf buffer of
+# their own (post_cts.tcl): at most this many registers, within this half
+# perimeter in um
+export FREE_LEAF_SINKS = 16
+export FREE_LEAF_SPAN = 36
+export FREE_LEAF_BUFFER = BUFx2_ASAP7_75t_L

@@ -112,6 +112,93 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# Free register tree leaves
+# The tree builder clusters the sinks of a tree only above 200 of them, so
+# the free register tree (110 registers) ends in H-tree buffers that drive
+# their registers over up to 90 um of low-metal wire. Routed, one such net
+# reached 194 ps of clock slew at the typical corner and left a port
+# register 71 ps late at the slow one (run W4). Each leaf net's registers
+# are split here into groups of at most FREE_LEAF_SINKS within
+# FREE_LEAF_SPAN um (half perimeter), by halving the longer side, and each
+# group gets a buffer at its centre. Every register of the tree then sits
+# one buffer deeper, and the trunk delay step below takes that out again.
+proc leaf_groups {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::env(FREE_LEAF_SINKS) && $width + $height <= $::env(FREE_LEAF_SPAN)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [leaf_groups [lrange $sorted $half end]]]
+}
+
+set leaf_nets {}
+set pending [list $trunk]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      error "post_cts: macro [$inst getName] on the free register tree"
+    }
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pending [$output getNet]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] > 0} {
+    lappend leaf_nets [list $net $registers]
+  }
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set leaf_buffers 0
+set leaf_sinks 0
+foreach entry $leaf_nets {
+  lassign $entry net registers
+  set sta_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set sinks {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list [dict get $sta_pins $iterm] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  set groups [leaf_groups $sinks]
+  puts [format "post_cts: free leaf net %s, %d registers in %d groups" [$net getName] [llength $sinks] [llength $groups]]
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell $::env(FREE_LEAF_BUFFER) \
+      -load_pins [lmap sink $group {lindex $sink 0}] -location [list $x $y] \
+      -buffer_name clkbuf_free_leaf_$leaf_buffers -net_name clk_free_leaf_$leaf_buffers
+    # insert_buffer may add a number to the net's name, so the new net is
+    # taken from a register's clock pin.
+    set leaf_net [[sta::sta_to_db_pin [lindex $group 0 0]] getNet]
+    if {[$leaf_net getName] eq [$net getName]} {
+      error "post_cts: no leaf buffer was inserted on [$net getName]"
+    }
+    $leaf_net setSigType CLOCK
+    incr leaf_buffers
+    incr leaf_sinks [llength $group]
+  }
+}
+puts "post_cts: $leaf_sinks registers of the free register tree behind $leaf_buffers leaf buffers"
+if {$leaf_sinks == 0} {
+  error "post_cts: no registers found on the free register tree"
+}
+
 # The port budgets count from the tree's mean arrival, which exists only
 # now. ORFS has dropped SDC_FILE by this stage, hence BLOCK_SDC.
 set ::clock_tree_built 1

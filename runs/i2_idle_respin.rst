@@ -343,42 +343,19 @@ W5: the free register tree clustered
 W5 is W2 with the tree builder told to cluster the sinks of every tree, at
 most 10 a cluster within 30 um (``-sink_clustering_size 10
 -sink_clustering_max_diameter 30`` in CTS_ARGS), at 26c4bed with that change
-alone, FLOW_THREADS=8. The tree builder now clusters the free register
-tree's 110 sinks ("Register sinks will be clustered in groups of up to 10
-and with maximum cluster diameter of 30.0 um"), which it left unclustered
-in W2 and W4.
+alone, FLOW_THREADS=8. Its log prints "Register sinks will be clustered in
+groups of up to 10 and with maximum cluster diameter of 30.0 um" for the
+free register tree's 110 sinks, but no clustering result follows that line
+for this tree, and its leaf nets are W2's, net for net (the net
+clknet_3_3_0_core_clk_regs: the same BUFx8 at (116.1, 79.9) um driving the
+same 8 registers). The tree builder's H-tree clusters a tree's sinks only
+above 200 of them (min_clustering_sinks in OpenROAD's HTreeBuilder). In
+release 1.2 the free tree held 400 registers and was clustered; the gates
+of W1 and W2 left 110, under that bound. The flags changed only the other
+trees, whose clusters the tree builder had sized by itself before.
 
-.. list-table:: W5 against W2 on the clock tree's database
-   :header-rows: 1
-
-   * - Run
-     - Trunk cells, idle mW
-     - Idle mW
-     - Workload mW
-     - Idle share
-     - Setup SS, hold FF
-     - Hold buffers
-     - Latest port register after balance
-   * - W2
-     - 107, 0.379
-     - 0.862
-     - 8.826
-     - 9.77%
-     - +1.2, +14.8 ps
-     - 4,336
-     - +43.7 ps
-   * - W5
-     - 106, 0.377
-     - 0.860
-     - 9.005
-     - 9.55%
-     - +2.1, +14.8 ps
-     - 4,347
-     - +42.2 ps
-
-W5 keeps W2's idle power and meets both idle goals at CTS. The figures at
-CTS are placement estimates, and W4 showed that the spread of the free
-register tree's leaf nets appears only with routed wires, so whether W5
-passes the port skew and clock slew limits is judged on its routed build,
-which was not run. W5's change is not committed to the flow.
+W5 keeps W2's idle power at CTS, with its workload 0.18 mW higher from the
+other trees' smaller clusters. Its routed build ran through the ECO's GDS,
+but its checks were not run, since its free register tree is W2's; its
+setting is not in the flow.
 

@@ -593,7 +593,7 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - i2_idle_respin.rst
    * - W5
      - 26c4bed with -sink_clustering_size 10 -sink_clustering_max_diameter 30
-     - clock tree; the free register tree's 110 sinks clustered; idle 0.860 mW, workload 9.005 mW (9.55%); 4,347 hold buffers; not routed
+     - clock tree; idle 0.860 mW, workload 9.005 mW (9.55%); 4,347 hold buffers; the free register tree's 110 sinks not clustered after all (the tree builder clusters only above 200 sinks); routed through the ECO's GDS, its checks not run
      - +2.1
      - 0
      - +14.8 (FF)
