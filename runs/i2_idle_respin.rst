@@ -350,9 +350,38 @@ for this tree, and its leaf nets are W2's, net for net (the net
 clknet_3_3_0_core_clk_regs: the same BUFx8 at (116.1, 79.9) um driving the
 same 8 registers). The tree builder's H-tree clusters a tree's sinks only
 above 200 of them (min_clustering_sinks in OpenROAD's HTreeBuilder). In
-release 1.2 the free tree held 400 registers and was clustered; the gates
-of W1 and W2 left 110, under that bound. The flags changed only the other
-trees, whose clusters the tree builder had sized by itself before.
+release 1.2 (F15's tree log) the net core_clk_regs held 258 registers and
+was clustered, into 32 clusters of up to 30 within 50 um; the gates of W1
+and W2 left 110, under that bound. The flags changed only the other trees,
+whose clusters the tree builder had sized by itself before.
+
+.. list-table:: W5 against W2 on the clock tree's database
+   :header-rows: 1
+
+   * - Run
+     - Trunk cells, idle mW
+     - Idle mW
+     - Workload mW
+     - Idle share
+     - Setup SS, hold FF
+     - Hold buffers
+     - Latest port register after balance
+   * - W2
+     - 107, 0.379
+     - 0.862
+     - 8.826
+     - 9.77%
+     - +1.2, +14.8 ps
+     - 4,336
+     - +43.7 ps
+   * - W5
+     - 106, 0.377
+     - 0.860
+     - 9.005
+     - 9.55%
+     - +2.1, +14.8 ps
+     - 4,347
+     - +42.2 ps
 
 W5 keeps W2's idle power at CTS, with its workload 0.18 mW higher from the
 other trees' smaller clusters. Its routed build ran through the ECO's GDS,
