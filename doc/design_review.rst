@@ -645,9 +645,13 @@ release 2.0.
      - high
      - Ideas are judged on the clock tree's database (flow/cts_power.tcl),
        and a routed run follows once the figures there meet the goals.
-     - W0, W1, W2 and W3 at CTS, W4 routed from W2's settings
+     - W0, W1, W2 and W3 at CTS, W4 routed from W2's settings; W6 and W7
+       (the free register tree's leaf split) at CTS and routed
      - closed for the cuts: W2 met both idle goals at CTS (9.77%) before W4
-       was routed, and W4 met them routed (8.95%); W3 was stopped at CTS
+       was routed, and W4 met them routed (8.95%); W3 was stopped at CTS.
+       W6 and W7 missed the 10% goal at CTS (10.38% and 10.11%) and were
+       routed all the same, since the clocks check that they address
+       decides on routed wires only; routed they read 9.69% and 9.18%
    * - PW-6
      - Once views/ holds release 2.0's LEF, release 1.2's is gone and the
        comparison would read its own output.

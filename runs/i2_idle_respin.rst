@@ -337,8 +337,8 @@ the record check because runs/signoff.csv holds release 1.2's figures
 until the release run records release 2.0's. These three items are listed
 in signoff/pending.
 
-W5: the free register tree clustered
-===================================
+W5: the tree builder's clustering flags
+=======================================
 
 W5 is W2 with the tree builder told to cluster the sinks of every tree, at
 most 10 a cluster within 30 um (``-sink_clustering_size 10
@@ -388,3 +388,147 @@ other trees' smaller clusters. Its routed build ran through the ECO's GDS,
 but its checks were not run, since its free register tree is W2's; its
 setting is not in the flow.
 
+
+W6 and W7: the free register tree's leaves split after the tree
+===============================================================
+
+Since the tree builder clusters no tree of 200 sinks or fewer, post_cts.tcl
+now splits the free register tree's leaf nets itself, ahead of the trunk
+delay step: the registers of each net under core_clk_regs are halved along
+the longer side until a group holds at most FREE_LEAF_SINKS within
+FREE_LEAF_SPAN um of half perimeter, and each group gets a buffer
+(FREE_LEAF_BUFFER) at its centre by insert_buffer. Every register of the
+tree so sits one buffer deeper, and the trunk delay step takes the extra
+delay out again (2 of 4 delay cells in both runs). Both runs start from the
+same placement as W5 (the flow through placement is unchanged since 26c4bed),
+FLOW_THREADS=8.
+
+* W6: groups of at most 12 within 24 um behind BUFx4: 28 leaf buffers.
+* W7: groups of at most 16 within 36 um behind BUFx2: 22 leaf buffers. This
+  is the setting committed to the flow.
+
+.. list-table:: W6 and W7 on the clock tree's database (power at TT, estimate; arrivals at SS on placement parasitics)
+   :header-rows: 1
+
+   * - Run
+     - Idle mW
+     - Workload mW
+     - Idle share
+     - Setup SS after repair
+     - Hold buffers
+     - Free registers: latest against the mean, worst clock slew
+   * - W4's tree (W2)
+     - 0.862
+     - 8.826
+     - 9.77%
+     - +1.2 ps
+     - 4,336
+     - +26.3 ps, 69.0 ps
+   * - W6
+     - 0.922
+     - 8.886
+     - 10.38%
+     - +1.1 ps
+     - 4,335
+     - +36.3 ps, 34.6 ps
+   * - W7
+     - 0.896
+     - 8.860
+     - 10.11%
+     - +2.8 ps
+     - 4,333
+     - +33.5 ps, 72.2 ps
+
+The last column is from an OpenSTA session at SS on each clock tree
+database with placement parasitics, over the 10,951 core_clk registers; it
+reads the arrival of each free register against their mean. The leaf
+buffers cost 0.060 mW (W6) and 0.034 mW (W7) of idle power at CTS, and
+both runs miss the 10% goal there, by 0.38 and 0.11 points, while meeting
+0.95 mW. Both were carried to routing all the same, since the share on W4's
+routed database read 0.82 points below its CTS estimate (9.77% against
+8.95%), and the clocks check decides only on routed wires. That departs
+from the rule of judging at CTS first and is written down here for that
+reason.
+
+W6 routed
+---------
+
+``make eco FLOW_THREADS=8`` on W6's clock tree database, then ``make checks
+SIGNOFF_JOBS=7`` (W7's checks ran beside it), in the build folder of W5's
+clone, with W6's settings in its working tree. The post-route ECO added 29
+hold buffers and gave 6,889 SLVT cells their LVT twin (1,491 back); the
+route of 93,022 nets ended with 0 markers.
+
+.. code-block:: text
+
+   SIGNOFF OPEN gully_sched (not signed off): 27 passed; open: clocks, rebuilt, record
+   fail port_skew/func/SS/core_clk: 0.095563 ns (at most 0.0588), u_playout.cfg_perm[123]$_SDFFE_PP0P_/CLK at 0.6455, mean 0.5499; 194 of 282 port registers over
+   fail slew/func/TT: 75.998 ps (at most 60), u_peel_ctrl.threshold_mask[11]$_SDFFE_PP0P_/CLK; 3 of 11374 pins over
+   fail port_skew/func/TT/core_clk: 0.063846 ns (at most 0.0588), u_playout.cfg_perm[123]$_SDFFE_PP0P_/CLK at 0.4569, mean 0.393; 88 of 282 port registers over
+
+Setup is +2.5 ps at SS and hold +3.3 ps at FF; the workload's cell power
+is 8.776 mW and the core_clk insertion delay at SS 549.9 ps. The clock
+slew on the free register tree fell from 193.9 ps (W4) to 76.0 ps at TT,
+on 3 pins against 7, but is still over the 60 ps limit, and the port skew
+grew from 71.4 to 95.6 ps at SS. The late port registers are now on a
+gated branch, not on the free tree. Against W4 on the same cell placement
+(the buffers ahead of u_playout's output gate stand at the same places in
+both), the three nets of the core_clk tree from delaybuf_33_core_clk to
+clkbuf_leaf_0_core_clk carry 22.5, 17.8 and 18.2 fF at SS, where W4's carry
+12.0, 7.2 and 8.5 fF, and so u_playout's gated registers come 72 ps later
+(cfg_perm[126] at 686.2 ps against 613.7 ps, read in OpenSTA with each
+run's sign-off SPEF). The router gave these nets longer wires in W6. Why
+it did was not found. Ahead of routing, W6's netlist differs from W4's by
+the 28 leaf buffers, one delay cell fewer on the free trunk, and the hold
+buffers that the repair after the tree placed (4,335 against 4,336); the
+free registers of u_peel_ctrl lie near these nets (x from 110 to 158 um).
+The clock tree's timing at CTS, on placement parasitics, cannot show this.
+
+W7 routed
+---------
+
+``make eco FLOW_THREADS=8`` on W7's clock tree database, then ``make checks
+SIGNOFF_JOBS=7``, in a clone of 7a709db whose build folder held W5's
+results through placement (restamped, since the flow through placement is
+unchanged). The post-route ECO added 2 hold buffers; the route ended with
+0 markers.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gully_sched (not signed off): 27 passed; failed: clocks; open: rebuilt, record
+   pass port_skew/func/SS/core_clk: 0.055614 ns (at most 0.0588), u_playout.cfg_perm[123]$_SDFFE_PP0P_/CLK at 0.5714, mean 0.5158; 0 of 282 port registers over
+   fail slew/func/TT: 60.941 ps (at most 60), u_peel_ctrl.threshold_mask[13]$_SDFFE_PP0P_/CLK; 3 of 11374 pins over
+   fail pending/port_skew/*: nothing fails under the pending row gully_sched:clocks:port_skew/*: remove the row
+
+Port skew passes at every corner (55.6, 37.7 and 27.1 ps at SS, TT and
+FF), and the clock slew on the free register tree is 60.9 ps at TT on 3
+pins, 0.9 ps over the limit, behind one BUFx2 leaf buffer. Setup is +8.4,
++270.1 and +337.9 ps at SS, TT and FF, hold +18.7, +15.9 and +5.8 ps; the
+workload's cell power is 8.722 mW and the core_clk insertion delay at SS
+515.8 ps. The latest port register is on u_playout's gated branch, as in
+W6, and there 3.2 ps inside the limit: W6 and W7 show that this branch's
+routed arrival moves by about 70 ps between two routes of nearly the same
+netlist, which no CTS estimate shows. The router is not held to that
+branch's wires, so the margin is left to the route.
+
+In the idle window W7 reads 0.801 mW against 8.722 mW on the workload
+(9.18%), W6 0.850 mW against 8.776 mW (9.69%): both meet the goals routed,
+and W7's idle figure stands 0.022 mW above W4's, with its 22 BUFx2 leaf
+buffers. On W7 the own checks stack_shapes, slvt_pct (2.48%),
+strap_share_pct, utilization_pct (51.8%) and port_skew_ps (55.6 ps) pass,
+and scan_shift traced all 8 chains (1,563, six of 1,564, and 419 flops);
+reset_x, check_floorplan, views_check and lef_compare had not finished on
+W7 when this record was written, and W7's views were not committed, since
+W7 is not release 2.0.
+
+Left for release 2.0:
+
+* The clock slew on W7's free register tree, 0.9 ps over the limit at TT
+  on the 3 registers behind one BUFx2. Candidates, not run: BUFx4 leaves
+  with W7's groups, or a post-route ECO step that upsizes a clock leaf
+  buffer whose pins break the slew limit.
+* The routed arrival of u_playout's gated branch, 3.2 ps inside the port
+  skew limit on W7 and 36.8 ps over it on W6. The cause of W6's longer
+  wires on the three nets ahead of its gates was not found.
+* Then the final routed build, its views committed, and the release run
+  from an empty build folder.

@@ -601,6 +601,26 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      -
      -
      - i2_idle_respin.rst
+   * - W6
+     - 6b081a8 with the free leaf split, groups of 12 within 24 um behind BUFx4
+     - clock tree: idle 0.922 mW, workload 8.886 mW (10.38%, estimate); make eco FLOW_THREADS=8 and make checks: SIGNOFF OPEN, 27 passed, clocks open (port skew 95.6 ps at SS on u_playout's gated branch, clock slew 76.0 ps at TT on 3 pins), idle 0.850 mW against 8.776 mW (9.69%); 0 router markers
+     - +2.5 (SS, sign-off)
+     - 0
+     - +3.3 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - i2_idle_respin.rst
+   * - W7
+     - 7a709db (the flow's settings: groups of 16 within 36 um behind BUFx2)
+     - clock tree: idle 0.896 mW, workload 8.860 mW (10.11%, estimate); make eco FLOW_THREADS=8 and make checks: SIGNOFF FAIL, 27 passed, failed clocks (clock slew 60.9 ps at TT on 3 pins; port skew 55.6 ps at SS passes), open rebuilt and record; idle 0.801 mW against 8.722 mW (9.18%); 0 router markers
+     - +8.4 (SS, sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - i2_idle_respin.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

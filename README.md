@@ -30,12 +30,16 @@ slack their LVT twin after the route (run record I2).
 W4, the routed build of these settings, meets the idle goals and the
 workload goal: 0.779 mW in the idle window against 8.701 mW on the workload
 (8.95%, against 14.20% in release 1.2). It is not release 2.0, since the
-clocks check fails on it. The free register tree's last buffers drive their
-registers unclustered, so one port register comes 71.4 ps after the mean
+clocks check fails on it: with only 110 registers left free, the tree
+builder no longer clusters the free register tree (it clusters no tree of
+200 sinks or fewer), so one port register comes 71.4 ps after the mean
 clock arrival at SS (limit 58.8 ps) and seven clock pins see 194 ps of slew
-at TT (limit 60 ps). Both stand in signoff/pending, with the views and the
-recorded figures that only release 2.0's final build and release run
-provide. The core_clk insertion delay at SS grew from 440.5 to 516.3 ps.
+at TT (limit 60 ps). post_cts.tcl now splits that tree's leaf nets into
+groups behind leaf buffers of their own. W7, the routed build of the
+flow's present settings, passes port skew (55.6 ps at SS), meets the goals
+(0.801 mW against 8.722 mW, 9.18%), and misses the clock slew limit by
+0.9 ps on 3 pins (60.9 ps at TT); it is not release 2.0 either (run
+record I2).
 
 ![Routed block of W4](runs/r20_layout.png)
 
@@ -93,12 +97,13 @@ S2), against 44,000 in the plan. The locked limits plan 100,000 cells.
 
 Open for release 2.0, and listed in signoff/pending:
 
-* The clocks check fails on W4: port register skew 71.4 ps at SS against
-  58.8 ps, and 193.9 ps of clock slew at TT on seven pins, both on the free
-  register tree, whose 110 sinks the tree builder no longer clusters.
-  port_skew_ps reads the same 71.4 ps. W5, a tree run that clusters them
-  (at most 10 within 30 um), keeps the idle power at CTS (9.55%) and is
-  not routed yet (run record I2).
+* The clocks check fails on W7, the routed build of the flow's present
+  settings: 60.9 ps of clock slew at TT (limit 60 ps) on three registers of
+  the free register tree behind one BUFx2 leaf buffer. Port skew passes on
+  W7 (55.6 ps at SS), but by 3.2 ps, and on W6 (the same split, BUFx4
+  leaves) it read 95.6 ps: the routed arrival of u_playout's gated branch
+  moved by about 70 ps between the two routes, which no CTS estimate
+  shows (run record I2).
 * views/ holds release 1.2's LEF and Liberty (the rebuilt check), and
   runs/signoff.csv release 1.2's figures (the record check), until release
   2.0's final routed build and release run.
