@@ -17,6 +17,15 @@ ECO_HOLD_STEP = 10
 ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 ECO_HOLD_TARGETS = $(abspath $(ECO_RESULTS))/6_0_eco_hold.txt
 
+# Clock-pin slew at the typical corner, where sign-off judges it against
+# 60 ps: a clock buffer with a register clock pin over ECO_CLOCK_SLEW (ps)
+# takes the next of these sizes (flow/eco_clock_slew.tcl). The margin is
+# for the new cell's larger input and the new route; on W7's database the
+# slew moved 0.4 ps between the routed and the ECO's database.
+ECO_CLOCK_SLEW = 55
+ECO_CLOCK_SIZES = x2 x3 x4 x5 x6f x8 x10 x12f x16f
+ECO_CLOCK_RESIZE = $(abspath $(ECO_RESULTS))/6_0_eco_clock.txt
+
 # SLVT cells with more setup slack than ECO_VT_SLACK (ps) at the slow corner
 # take their LVT twin, and any on a path left under ECO_VT_FLOOR goes back.
 # On release 1.2's routed database this kept 7,520 of 9,480 swaps, and
@@ -39,9 +48,14 @@ ECO_ENV = ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGI
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_TARGETS=$(ECO_HOLD_TARGETS) \
   ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-  ECO_VT_SLACK=$(ECO_VT_SLACK) ECO_VT_FLOOR=$(ECO_VT_FLOOR) FLOW_DIR=$(CURDIR)/flow
+  ECO_VT_SLACK=$(ECO_VT_SLACK) ECO_VT_FLOOR=$(ECO_VT_FLOOR) FLOW_DIR=$(CURDIR)/flow \
+  ECO_CLOCK_RESIZE=$(ECO_CLOCK_RESIZE)
 ECO_HOLD_ENV = ECO_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
-  ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TARGETS=$(ECO_HOLD_TARGETS)
+  ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TARGETS=$(ECO_HOLD_TARGETS) \
+  ECO_CLOCK_RESIZE=$(ECO_CLOCK_RESIZE)
+ECO_CLOCK_ENV = ECO_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+  ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+  ECO_CLOCK_SIZES='$(ECO_CLOCK_SIZES)' ECO_CLOCK_RESIZE=$(ECO_CLOCK_RESIZE)
 
 # The router can stop on a pin without access (DRT-1231). The stage then
 # lists that pin's net and leaves a .retry file, and the next run routes the
@@ -56,9 +70,13 @@ eco_run = $(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/fl
 # 6_1_fill.odb.
 eco: gds
 	$(FLOW_STAGE) eco $(FLOW_STAMPS) $(ECO_RESULTS)/6_final.gds \
-	  $(FLOW_STAMPS)/gds $(FLOW_SETTINGS) flow/eco.tcl flow/eco_hold_targets.tcl flow/eco_leakage.tcl flow/eco.mk -- \
-	  sh -c "rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_ACCESS) $(ECO_RETRY) $(ECO_HOLD_TARGETS) && \
+	  $(FLOW_STAMPS)/gds $(FLOW_SETTINGS) flow/eco.tcl flow/eco_clock_slew.tcl flow/eco_hold_targets.tcl \
+	  flow/eco_leakage.tcl flow/eco.mk -- \
+	  sh -c "rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_ACCESS) $(ECO_RETRY) $(ECO_HOLD_TARGETS) \
+	      $(ECO_CLOCK_RESIZE) && \
 	    mkdir -p $(ECO_RESULTS) && \
+	    $(ECO_CLOCK_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_clock run && \
 	    $(ECO_HOLD_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_hold_targets.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_hold run && \
 	    { $(call eco_run,6_0_eco) || \

@@ -100,6 +100,23 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Clock buffers upsized for clock-pin slew at the typical corner
+# (flow/eco_clock_slew.tcl). repair_design leaves clock nets alone.
+set channel [open $::env(ECO_CLOCK_RESIZE)]
+set clock_resized 0
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign $line name cell
+  set inst [get_cells $name]
+  if {[llength $inst] != 1} {
+    error "eco: clock buffer $name not found"
+  }
+  replace_cell $inst [get_lib_cells $cell]
+  incr clock_resized
+}
+close $channel
+puts "eco: $clock_resized clock buffers upsized for clock-pin slew"
+
 # Port buffers
 # The chains are stitched after the ports were buffered, so a few scan
 # ports meet a flop directly. Each gets the flow's port buffer next to it.

@@ -12,7 +12,7 @@
 # Sign-off's fast-corner hold paths on R3 were the same in func and shift,
 # since the scan inputs keep their hold checks with scan_en at 0.
 
-foreach name {ECO_ODB ECO_SPEF ECO_SDC ECO_HOLD_MARGIN ECO_TARGETS} {
+foreach name {ECO_ODB ECO_SPEF ECO_SDC ECO_HOLD_MARGIN ECO_TARGETS ECO_CLOCK_RESIZE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco_hold_targets: $name is not set"
   }
@@ -29,6 +29,18 @@ foreach lib $libs {
 }
 read_db $::env(ECO_ODB)
 read_spef $::env(ECO_SPEF)
+
+# Clock buffers that the ECO upsizes for clock-pin slew
+# (flow/eco_clock_slew.tcl), so that hold is timed on the clock the ECO
+# leaves. The extracted wires stay.
+set channel [open $::env(ECO_CLOCK_RESIZE)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign $line name cell
+  replace_cell [get_cells $name] [get_lib_cells $cell]
+  puts "eco_hold_targets: $name is $cell"
+}
+close $channel
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
