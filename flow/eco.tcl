@@ -111,7 +111,8 @@ foreach line [split [string trim [read $channel]] \n] {
   if {[llength $inst] != 1} {
     error "eco: clock buffer $name not found"
   }
-  replace_cell $inst [get_lib_cells $cell]
+  # Both corners are loaded, so the name matches a cell of each library.
+  replace_cell $inst [lindex [get_lib_cells $cell] 0]
   incr clock_resized
 }
 close $channel
