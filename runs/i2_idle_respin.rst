@@ -521,14 +521,71 @@ reset_x, check_floorplan, views_check and lef_compare had not finished on
 W7 when this record was written, and W7's views were not committed, since
 W7 is not release 2.0.
 
-Left for release 2.0:
+W8: clock buffers upsized in the post-route ECO
+===============================================
 
-* The clock slew on W7's free register tree, 0.9 ps over the limit at TT
-  on the 3 registers behind one BUFx2. Candidates, not run: BUFx4 leaves
-  with W7's groups, or a post-route ECO step that upsizes a clock leaf
-  buffer whose pins break the slew limit.
-* The routed arrival of u_playout's gated branch, 3.2 ps inside the port
-  skew limit on W7 and 36.8 ps over it on W6. The cause of W6's longer
-  wires on the three nets ahead of its gates was not found.
-* Then the final routed build, its views committed, and the release run
-  from an empty build folder.
+W7's three slow clock pins are not on the free register tree. Traced in
+OpenSTA on W7's final database, their net is clknet_1_1__leaf__087518_, a
+leaf of the tree that the tree builder put behind one of u_peel_ctrl's
+clock gates: a BUFx4 at (138.9, 57.0) um drives nine registers, five
+exponent_q and threshold_mask[10] within 12 um of it and threshold_mask[7],
+[11] and [13] about 20 um to the west. The "behind one BUFx2 leaf buffer"
+of W7's record above is wrong, and W6's 76.0 ps is on the same net.
+
+repair_design leaves clock nets alone, so the post-route ECO now upsizes
+clock buffers (flow/eco_clock_slew.tcl). A session at TT, where sign-off
+judges clock slew, reads the routed database with the flow's SPEF and
+takes each clock buffer with a register clock pin over ECO_CLOCK_SLEW
+(55 ps) to the next size. The hold session and the ECO apply the list
+before they time or repair. The flow's extraction gives sign-off's figure
+here: 60.94 ps on threshold_mask[13] on W7's ECO database, and 60.58 ps on
+the database ahead of the ECO.
+
+W8 is ``make eco FLOW_THREADS=8`` in W7's clone and build folder at
+02a9524, so only the ECO stage ran again, then ``make checks
+SIGNOFF_JOBS=6``. The stage's log::
+
+   eco_clock_slew: round 1, clkbuf_1_1__f__087518_ BUFx4_ASAP7_75t_L to BUFx5_ASAP7_75t_L for u_peel_ctrl.threshold_mask[13]$_SDFFE_PP0P_/CLK at 60.58 ps
+   eco_clock_slew: 1 clock buffers upsized, worst clock-pin slew 53.70 ps (u_peel_ctrl.threshold_mask[13]$_SDFFE_PP0P_/CLK)
+   eco: 92534 nets routed again, 0 markers left, 0 of them on routed nets
+
+and the sign-off run (runs/w8_report_excerpt.txt)::
+
+   PASS  clocks       16 of 16 items passed, 1552 s
+   FAIL  record       15 of 18 items passed, 0 s
+   SIGNOFF FAIL gully_sched (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - W7
+     - W8
+   * - clock slew at TT, worst pin
+     - 60.9 ps, 3 pins over
+     - 53.6 ps, 0 pins over
+   * - port skew at SS, core_clk
+     - 55.6 ps
+     - 55.6 ps
+   * - setup at SS / TT / FF
+     - +8.4 / +270.1 / +337.9 ps
+     - +8.4 / +270.1 / +338.0 ps
+   * - hold at SS / TT / FF
+     - +18.7 / +15.9 / +5.8 ps
+     - +18.8 / +15.9 / +5.8 ps
+   * - idle against workload cell power
+     - 0.801 against 8.722 mW (9.18%)
+     - 0.801 against 8.722 mW (9.18%)
+
+The record check fails only because runs/signoff.csv still holds release
+1.2's figures. Every own check passes on W8: idle_power_pct 9.18%,
+stack_shapes 0, slvt_pct 2.48%, strap_share_pct, utilization_pct 51.8%,
+port_skew_ps 55.6 ps, scan_shift (8 of 8 chains), reset_x (11 outputs
+known), the floorplan check (core chains of 1,563 and six of 1,564 flops),
+views_check and lef_compare (SIZE and 386 pins equal to release 1.2's).
+W8's views were committed at 02a9524 for the release run.
+
+The routed arrival of u_playout's gated branch is W7's (55.6 ps of port
+skew at SS, 3.2 ps inside the limit), since the ECO routes every net from
+the global route's guides, which it keeps. Why W6's route gave that branch
+about twice the wire capacitance was not found.

@@ -621,6 +621,16 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 judged
      -
      - i2_idle_respin.rst
+   * - W8
+     - 02a9524, make eco FLOW_THREADS=8 on W7's routed database (the ECO upsizes clock buffers for clock-pin slew)
+     - make checks: SIGNOFF FAIL, 29 passed, failed record only (runs/signoff.csv still held release 1.2's figures); clock slew 53.6 ps at TT, port skew 55.6 ps at SS; idle 0.801 mW against 8.722 mW (9.18%); every own check PASS; 0 router markers
+     - +8.4 (SS, sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - i2_idle_respin.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -1,0 +1,69 @@
+==========
+Own checks
+==========
+
+``signoff`` is the sign-off of gully_sched. The checks below cover the
+targets that it does not measure, and ``make checks`` (part of ``make
+signoff``) runs all of them on the final database. Each prints ``PASS`` or
+``FAIL``, most with a ``FIGURE`` line, and fails on a missing or unreadable
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Check
+     - Command
+     - Judges
+   * - stack_shapes
+     - ``make stack-shapes`` (checks/stack_shapes.py)
+     - shapes on M8, M9, V7, V8 and V9 in the final GDS, must be 0
+   * - slvt_pct
+     - ``make slvt-pct`` (checks/slvt_pct.tcl)
+     - SLVT cells over all standard cells of the final database, at most 35%
+   * - strap_share_pct
+     - ``make strap-share-pct`` (checks/strap_share_pct.tcl)
+     - tracks of M5, M6 and M7 under power straps, at most 20% a layer
+   * - utilization_pct
+     - ``make utilization-pct`` (checks/utilization_pct.tcl)
+     - cells with scan and macros over the core at floorplan, 52%
+   * - port_skew_ps
+     - ``make port-skew-ps`` (checks/port_skew_ps.tcl)
+     - clock arrival at port registers against the mean, at most 5% of the
+       period or 30 ps
+   * - idle_power_pct
+     - checks/idle_power.py (in ``make checks``)
+     - standard-cell power of the idle window over the workload's, from two
+       runs of the sign-off power check; fails above 10% or above 0.95 mW in
+       the idle window, release 2.0's goals, and names the specification's
+       limit of 15%
+   * - floorplan
+     - ``make check-floorplan`` (flow/check_floorplan.tcl)
+     - macros, supply pins, straps, port buffers, and the scan chains with the
+       seven core chains within one flop of each other
+   * - scan shift
+     - ``make scan-shift`` (checks/scan_shift.py)
+     - a pattern through every chain of the final netlist comes out after the
+       chain's length
+   * - reset X
+     - ``make reset-x`` (checks/reset_x.py)
+     - no control output is X or Z after reset, four-state under Icarus
+   * - views
+     - ``make views-check`` (checks/views_check.py)
+     - the LEF abstract and the SS and FF Liberty models against the specified
+       pins and flat timing of the routed block
+   * - lef_compare
+     - ``make lef-compare`` (checks/lef_compare.py)
+     - SIZE and every PIN section of the built LEF against release 1.2's
+       abstract, views/gully_sched_1.2.lef
+   * - hand mutants
+     - ``make hand-mutants`` (checks/hand_mutants.py)
+     - every mutant of tests/mutants/frame_saturated.toml fails the bench,
+       unless it is listed as a survivor with its reason
+
+``make views-check-bad`` and ``make lef-compare-bad`` pass only if their check
+fails on an abstract with rpt_valid moved. checks/idle_breakdown.py splits a
+power run's instance table into groups for the idle record.
+
+The RTL is frozen. A change to it needs a reason from a report, a review or a
+failing test, named in its commit.
