@@ -577,8 +577,8 @@ Release 2.0 implements release 1.2's function anew on the same outline and
 pins to cut its idle power. The findings below come from a review of the
 respin's plan against the requirements and the released project's flow,
 bench, checks, configurations and records. W0 and W1 to W3 are the clock
-tree runs of runs/i2_idle_respin.rst, and W4 is the routed build of
-release 2.0.
+tree runs of runs/i2_idle_respin.rst, W4, W6, W7 and W8 its routed builds,
+and F17 and F18 the release runs of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +603,8 @@ release 2.0.
        configuration.
      - idle check on release 2.0; once on release 1.2's F15 reports, where
        it fails (14.20% and 1.423 mW)
-     - open until release 2.0: on W4 the check passes at 8.95% and 0.779 mW
-       against 8.701 mW, and on F15's reports it fails on both goals
+     - closed on F17: the check passes at 9.18% and 0.801 mW against
+       8.722 mW, and on F15's reports it fails on both goals
    * - PW-2
      - A slot-rate enable saves nothing in the measured window: the idle run
        sets SLOT_CYCLES to 1, and period_low, period_high, guard_low and
@@ -615,9 +615,10 @@ release 2.0.
        them, so the SS path into period_high gains no logic.
      - idle breakdown of u_playout before and after (free registers 109 to
        17 in W2); SS setup on release 2.0
-     - closed on W4: u_playout's free registers fell from 109 to 17, and
-       period_high[24] has +19.8 ps at SS in the flow's timing of W4's
-       final database, where release 1.2's sign-off had +14.3 ps on it
+     - closed on W4 and F17: u_playout's free registers fell from 109 to
+       17, and period_high[24] has +19.8 ps at SS in the flow's timing of
+       W4's final database, where release 1.2's sign-off had +14.3 ps on
+       it; F17's worst setup at SS is +8.4 ps, on another path
    * - PW-3
      - A new clock gate in the RTL fails the locked clock-watch run, which
        accepts only the five unit gates and the SRAM gates.
@@ -625,7 +626,7 @@ release 2.0.
      - New gates come from synthesis (flow/synth.tcl) only, and the RTL
        adds enables.
      - CLOCK_WATCH extra bench in the bench check on release 2.0
-     - closed on W4: the bench check passes 16 of 16 items, the
+     - closed on F17: the bench check passes 16 of 16 items, the
        CLOCK_WATCH run included, with 27 synthesis gates and no new gate in
        the RTL
    * - PW-4
@@ -651,7 +652,9 @@ release 2.0.
        was routed, and W4 met them routed (8.95%); W3 was stopped at CTS.
        W6 and W7 missed the 10% goal at CTS (10.38% and 10.11%) and were
        routed all the same, since the clocks check that they address
-       decides on routed wires only; routed they read 9.69% and 9.18%
+       decides on routed wires only; routed they read 9.69% and 9.18%.
+       W8 and the release run F17 changed only the post-route ECO, and
+       read 9.18%
    * - PW-6
      - Once views/ holds release 2.0's LEF, release 1.2's is gone and the
        comparison would read its own output.
@@ -662,9 +665,10 @@ release 2.0.
        notes beside release 1.2's.
      - make lef-compare on release 2.0; make lef-compare-bad, which
        passes only if the check fails on a moved pin
-     - closed on W4: lef_compare passes (SIZE and 386 pins), and
+     - closed on F17: lef_compare passes (SIZE and 386 pins), and
        lef-compare-bad fails the moved pin as it must; the insertion
-       delays are in the integration notes (516.3 ps on W4 against 440.5 ps)
+       delays are in the integration notes (515.8 ps on F17 against
+       440.5 ps)
    * - PW-7
      - utilization_pct fails outside 51.5% to 52.5%, and a changed netlist
        can leave that band on the fixed outline.
@@ -672,7 +676,7 @@ release 2.0.
      - The band binds. If the netlist leaves it, the outline stays and the
        figure is listed.
      - utilization_pct and the floorplan check on release 2.0
-     - closed on W4: 51.8% at floorplan (utilization_pct), 51.81% in the
+     - closed on F17: 51.8% at floorplan (utilization_pct), 51.81% in the
        floorplan check
    * - PW-8
      - The breakdown in the plan is R3's (1.388 mW), not release 1.2's

@@ -10,11 +10,11 @@ The ports and their cycle behaviour are in the gully_sched interface document,
 and the function in the gully_sched specification.
 
 The figures below are release 1.0's, from release run F8, except where
-another run is named. Releases 1.1 and 1.2 keep its outline, pins, views of
-the ports and power grid, and release 1.2 is the signed-off release whose
-views are committed. Release 2.0, the idle power respin, is in work, and the
-section Release 2.0 below gives what changes for the chip as far as its
-routed build W4 shows it. Figures name the run that gave them.
+another run is named. Releases 1.1, 1.2 and 2.0 keep its outline, pins,
+views of the ports and power grid. Release 2.0, the idle power respin, is
+the signed-off release whose views are committed, and the section Release
+2.0 below gives what changes for the chip, from its release run F17.
+Figures name the run that gave them.
 
 Views
 =====
@@ -465,20 +465,22 @@ Release 2.0
 ===========
 
 Release 2.0 keeps release 1.2's outline, pins, pin order and pin layers:
-checks/lef_compare.py finds W4's abstract equal to release 1.2's in SIZE and
-in every one of its 386 PIN sections. The chip's floorplan, feed points and
-pin routing stay as they are. The function, the registers and the port
+checks/lef_compare.py finds F17's abstract equal to release 1.2's in SIZE
+and in every one of its 386 PIN sections. The chip's floorplan, feed points
+and pin routing stay as they are. The function, the registers and the port
 budgets are unchanged.
 
 The clock tree is new, and it is deeper. The mean ``core_clk`` insertion
-delay at SS (checks/port_skew_ps.tcl) is 516.3 ps on W4 against 440.5 ps in
+delay at SS (checks/port_skew_ps.tcl) is 515.8 ps on F17 against 440.5 ps in
 release 1.2 (F15), and ``ring_clk``'s is 222.8 ps against 202.0 ps. At TT
-and FF ``core_clk`` arrives at 368.6 and 284.6 ps (the clocks check of W4).
-Since the port budgets count from the mean arrival, the chip's timing
-against the block's constraints is unchanged, but every Liberty arc that
-runs from the clock pin moves with the tree:
+and FF ``core_clk`` arrives at 368.4 and 284.1 ps on average (the clocks
+check of F17). Since the port budgets count from the mean arrival, the
+chip's timing against the block's constraints is unchanged, but every
+Liberty arc that runs from the clock pin moves with the tree. The table
+compares release 2.0's committed models with release 1.2's, at the smallest
+load and slew (runs/lib_arcs.py):
 
-.. list-table:: Liberty arcs of W4 against release 1.2's committed models, at the smallest load and slew
+.. list-table:: Liberty arcs of release 2.0 against release 1.2
    :header-rows: 1
 
    * - Arc
@@ -488,26 +490,22 @@ runs from the clock pin moves with the tree:
      - Median change, FF
    * - clock to output (``cfg_*``, ``res_*``, ``rpt_ready``, ``ring_out_*``)
      - 286
-     - +164 ps
-     - +300 ps (``cfg_perm[82]``)
-     - +75 ps
+     - +157 ps
+     - +290 ps (``cfg_perm[82]``)
+     - +72 ps
    * - hold at the inputs
      - 92
      - +27 ps
-     - +130 ps (``frm_sync``)
-     - +11 ps
+     - +116 ps (``scan_in[5]``)
+     - +10 ps
    * - setup at the inputs
      - 94
-     - -26 ps (more time)
-     - -150 ps (``frm_sync``)
+     - -25 ps (more time)
+     - -133 ps (``core_rst_n``)
      - -10 ps
 
-The scan chains are stitched again by the flow. On W4 chains 0 to 6 hold
+The scan chains are stitched again by the flow. On F17 chains 0 to 6 hold
 1,563, 1,564, 1,564, 1,564, 1,564, 1,564 and 1,564 flops and chain 7 holds
 419 (the floorplan check). Synthesis adds 27 clock gates where release 1.2
 had 23, 21 on ``core_clk`` and 6 on ``ring_clk``, and like the others they
 are open in scan test.
-
-These figures are W4's. Release 2.0's views will come from its final routed
-build, and its clock tree must first pass the port skew and clock slew
-limits that W4 misses (runs record I2).

@@ -6,7 +6,7 @@ gully_sched is the frame scheduler of one optical circuit plane, one flat
 block on ASAP7 with the metal stack cut to M1 to M7, built for 850 MHz with
 21 SRAM macros. A release is a commit from which ``make signoff`` builds the
 block and its hand-off views from committed files and signs them off. Release
-1.2 is the signed-off release, and release 2.0 is in work. Every figure below
+2.0 is the signed-off release. Every figure below
 names the run that made it. The runs are listed in the run table (Runs), and
 their recorded figures are in runs/signoff.csv.
 
@@ -30,11 +30,40 @@ builds its latency chains from BUFx4 and leaves out dummy loads, and the
 post-route ECO gives SLVT cells with setup slack their LVT twin. Run record
 I2 gives the breakdown of both and the clock tree runs W0 to W3.
 
-Release 2.0 is in work. Its routed build W4 (26c4bed) meets the idle goals
-and the workload goal (0.779 mW against 8.701 mW, 8.95%) and keeps the
-outline and pins (lef_compare), but fails the clocks check on the free
-register tree (port skew 71.4 ps at SS, clock slew 193.9 ps at TT). Its
-commit, views and release runs are recorded here once made.
+The free register tree's leaf nets are split after the tree into groups
+of at most 16 registers within 36 um, each behind a BUFx2 leaf buffer, since
+the tree builder clusters no tree of 200 sinks or fewer and release 2.0
+leaves 110 registers free. The post-route ECO upsizes a clock buffer whose
+register clock pins break 55 ps of slew at TT (one BUFx4 leaf behind a
+clock gate of u_peel_ctrl, to BUFx5).
+
+Release 2.0 is commit 02a9524. The commits after it add only run records
+and documents.
+
+.. figure:: ../runs/r20_layout.png
+
+   F17's routed block, cells coloured by the unit in their name.
+
+How it was closed
+-----------------
+
+W4 (26c4bed), the first routed build of the cuts, met the idle goals but
+failed the clocks check on the unclustered free register tree (port skew
+71.4 ps at SS, clock slew 193.9 ps at TT). W7 split the tree's leaf nets
+and passed port skew, and missed clock slew by 0.9 ps on a gated leaf of
+u_peel_ctrl. W8 added the ECO's clock buffer upsizing on W7's database,
+and its sign-off failed only on the record check, whose figures were still
+release 1.2's. W8's views were committed at 02a9524 (run record I2).
+
+F17 is ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone held at 02a9524, with build/ a link to an empty folder. F18 is
+``signoff run signoff/gully_sched.toml -j 8 --release`` in F17's clone once
+F17 had written its figures. Both are recorded in runs/f17_release.rst.
+
+Release 2.0 is rebuilt as the section Rebuilding a release below gives,
+from 02a9524, with the lock folder as it stands for release 2.0 (the limits
+file and the folded bench and cases), and ``signoff run
+signoff/gully_sched.toml --release`` as its release run.
 
 Release 1.2
 ===========
@@ -223,9 +252,10 @@ buffers that pin. Release 1.0 has no listed miss.
 Rebuilding a release
 ====================
 
-A release is rebuilt from its commit in a fresh clone. The lock folder
-beside the clone (the one that ``signoff lock`` compares the project with)
-must hold only signoff/gully_sched.limits.toml, as at the release. The
+A release is rebuilt from its commit in a fresh clone. For releases 1.0 to
+1.2 the lock folder beside the clone (the one that ``signoff lock`` compares
+the project with) must hold only signoff/gully_sched.limits.toml, as at the
+release. The
 limits file is the same at all three commits. The lock folder now also
 holds the folded bench, which equals no release's own bench, so the folder
 must be set back before the run and ``signoff lock`` must pass. For release
@@ -273,9 +303,9 @@ check compared against F8's, which b45c9bd commits.
 Figures by release
 ==================
 
-Release 1.0's figures are from F8, release 1.1's from F11 and release 1.2's
-from F15, except where another run is named. F10's and F13's figures equal
-them.
+Release 1.0's figures are from F8, release 1.1's from F11, release 1.2's
+from F15 and release 2.0's from F17, except where another run is named.
+F10's and F13's figures equal them.
 
 .. list-table::
    :header-rows: 1
@@ -285,51 +315,61 @@ them.
      - Release 1.0 (F8)
      - Release 1.1 (F11)
      - Release 1.2 (F15)
+     - Release 2.0 (F17)
    * - core_clk setup, func, SS / TT / FF
      - 0 ps, with 5% derates and 35 ps
      - +20.6 / +251.7 / +321.7 ps
      - +14.3 / +251.2 / +321.7 ps
      - +14.3 / +251.2 / +321.7 ps
+     - +8.4 / +270.1 / +338.0 ps
    * - Setup, shift, SS / TT / FF
      - 0 ps at 10 ns
      - +977.7 / +1,042.6 / +1,080.8 ps
      - +977.7 / +1,042.6 / +1,080.8 ps
      - +977.7 / +1,042.6 / +1,080.8 ps
+     - +1,013.1 / +1,064.4 / +1,094.2 ps
    * - Hold, func and shift, SS / TT / FF
      - 0 ps with 8 ps
      - +32.6 / +17.2 / +2.2 ps
      - +32.4 / +19.6 / +9.7 ps
      - +32.4 / +19.6 / +9.7 ps
+     - +18.8 / +15.9 / +5.8 ps
    * - Port register skew, core_clk
      - 5% of the period (58.8 ps)
      - 41.5 ps at SS
      - 41.6 ps at SS
      - 41.6 ps at SS
+     - 55.6 ps at SS
    * - Clock slew at TT
      - 60 ps
      - 51.7 ps
      - 51.7 ps
      - 51.7 ps
+     - 53.6 ps
    * - Static IR drop
      - 3% per rail
      - VDD 1.32% (9.2 mV), VSS 1.33% (9.3 mV)
      - VDD 1.32% (9.2 mV), VSS 1.33% (9.3 mV)
      - VSS 1.33% (9.3 mV)
+     - VDD 1.31% (9.1 mV), VSS 1.32% (9.3 mV)
    * - Idle power
      - at most 15% of the workload's cell power
      - 14.17% (1.42 mW against 10.02 mW)
      - 14.20% (1.42 mW against 10.02 mW)
      - 14.20%
+     - 9.18% (0.801 mW against 8.722 mW)
    * - Power on the workload
      -
      - 73.8 mW (estimate, typical-only SRAM views)
      - 73.8 mW (estimate)
      - 73.8 mW (estimate)
+     - 72.5 mW (estimate), 8.72 mW of standard cells
    * - SLVT share
      - at most 35% of cells
      - 10.31%
      - 10.32%
      - 10.32%
+     - 2.48%
    * - Scan chains
      - a shift through all 8
      - 8 of 8 chains (1,563 or 1,564 core flops, 418 ring flops)
@@ -337,25 +377,31 @@ them.
        rule failed
      - 8 of 8 chains (six of 1,564 and one of 1,563 core flops, 419 ring
        flops), balance rule met
+     - 8 of 8 chains (one of 1,563 and six of 1,564 core flops, 419 ring
+       flops), balance rule met
    * - Utilization at floorplan
      - 52% (51.5 to 52.5)
      - 52.0%
      - as 1.0
      - as 1.0
+     - 51.8%
    * - Cells
      - 150,000 at synthesis at most
      - 89,705 at synthesis
      - 89,486 at synthesis, 22 added by the ECO
      - as 1.1, 0 added, removed, resized or moved
+     - 89,407 at synthesis
    * - ECO goals
      -
      -
      - 22 cells added (at most 100), 1,244 nets rerouted (at most 1,500)
      - 0 cells added, removed, resized or moved, 22 nets rerouted (at most
        1,000)
+     -
    * - Bench, coverage, mutants, gate level
      - all runs, 90%, 26 of 30 and 14 of 20
      - 11 of 11, 100%, 29 of 30 and 20 of 20, 22 of 22
+     - 12 of 12, 100%, 29 of 30 and 20 of 20, 24 of 24
      - 12 of 12, 100%, 29 of 30 and 20 of 20, 24 of 24
      - 12 of 12, 100%, 29 of 30 and 20 of 20, 24 of 24
    * - Hand-off views
@@ -366,6 +412,8 @@ them.
        0.53 ps
      - LEF equal to 1.1's, arcs within 0.002 ps, clock-to-output within
        0.53 ps
+     - LEF equal to 1.2's, arcs within 0.002 ps, clock-to-output within
+       0.56 ps
    * - Release bars
      - nothing open
      - SIGNOFF PASS, 30 passed, mutants 28 of 30 and 20 of 20 and coverage
@@ -374,6 +422,8 @@ them.
        bench alone, record 18 of 18 (F12)
      - SIGNOFF PASS, 31 passed, mutants 28 of 30 and 20 of 20 by the own
        bench alone, record 18 of 18 (F16)
+     - SIGNOFF PASS, 30 passed, mutants 28 of 30 and 20 of 20 by the own
+       bench alone, record 19 of 19 (F18)
 
 Every release has 0 router markers, 0 DRC markers judged, clean LVS, the
 same outline (die 210.492 x 151.470 um, 31,883 um2), the same strap share

@@ -308,6 +308,11 @@ Of the 107 buffers ahead of the gates in W4, 104 are on the core_clk trunk:
 balance buffers (0.018 mW). The free registers are 110 on core_clk and 139
 on ring_clk.
 
+The core_clk tree of release 2.0 is drawn below from F17's final database
+(``make clock-tree-picture``), in the colours of release 1.2's picture. It
+has the 22 leaf buffers of the free register tree that W4 lacks, and the
+release's breakdown is given at the end of this record.
+
 .. image:: r20_clock_tree.png
 
 What W4 misses
@@ -589,3 +594,63 @@ The routed arrival of u_playout's gated branch is W7's (55.6 ps of port
 skew at SS, 3.2 ps inside the limit), since the ECO routes every net from
 the global route's guides, which it keeps. Why W6's route gave that branch
 about twice the wire capacitance was not found.
+
+Release 2.0, group by group
+===========================
+
+The idle window of F17's sign-off power run, the release run of release
+2.0 (runs/f17_release.rst), split as release 1.2's was above:
+
+.. code-block:: text
+
+   python3 checks/idle_breakdown.py build/signoff/idle/power/instances.tsv \
+     build/flow/results/asap7/gully_sched/eco/6_final.v
+
+.. list-table:: Idle window at TT, release 1.2 (F15), W4 and release 2.0 (F17), mW
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2
+     - W4
+     - Release 2.0
+   * - clock buffers ahead of the gates
+     - 0.727 (145)
+     - 0.371 (107)
+     - 0.395 (128)
+   * - free registers, all units
+     - 0.296 (400)
+     - 0.141 (249)
+     - 0.137 (249)
+   * - SRAM clock tree
+     - 0.088
+     - 0.085
+     - 0.085
+   * - gated registers, clock buffers behind gates, clock gates
+     - 0.145
+     - 0.118
+     - 0.118
+   * - logic, with fillers and decaps
+     - 0.165
+     - 0.063
+     - 0.064
+   * - cell power in the idle window
+     - 1.423
+     - 0.779
+     - 0.801
+   * - leakage in SLVT, LVT and RVT cells
+     - 0.147, 0.052, 0.009
+     - 0.034, 0.056, 0.009
+     - 0.035, 0.056, 0.009
+   * - cell power on the workload
+     - 10.024
+     - 8.701
+     - 8.722
+
+The groups add up to 0.799 mW, and the report's total is 0.801 mW; the
+difference is rounding of the groups. Against W4, release 2.0 has 21 more
+buffers ahead of the gates: the 22 BUFx2 leaf buffers of the free register
+tree, with one buffer fewer elsewhere ahead of the gates. They cost 0.024 mW of idle
+power, and they bring the free registers' clock slew and the port skew
+within their limits. Release 2.0 idles at 9.18% of the workload's cell
+power, against 14.20% in release 1.2, and meets both goals (10% and
+0.95 mW).

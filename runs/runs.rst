@@ -631,6 +631,26 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 judged
      -
      - i2_idle_respin.rst
+   * - F17
+     - 02a9524 (release 2.0)
+     - make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder, 2 h 25 min, exit 0: SIGNOFF PASS, 29 passed, rebuilt 3 of 3; every own check PASS; idle 0.801 mW against 8.722 mW (9.18%); clock slew 53.6 ps at TT, port skew 55.6 ps at SS; final netlist equal to W8's; 0 router markers
+     - +8.4 (SS, sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     -
+     - 0 judged
+     - 12,198
+     - f17_release.rst
+   * - F18
+     - as F17
+     - signoff run --release on F17's build: SIGNOFF PASS, 30 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; coverage 100%; record 19 of 19
+     - +8.4 (SS, sign-off)
+     -
+     - +5.8 (FF, sign-off)
+     -
+     - 0 judged
+     -
+     - f17_release.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

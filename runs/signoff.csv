@@ -2,19 +2,20 @@ name,figure,value
 gully_sched,bench_frame_cycles,1847
 gully_sched,bench_idle_end_ns,21911
 gully_sched,bench_idle_start_ns,16031
-gully_sched,cell_area_um2,12337.8
+gully_sched,cell_area_um2,12198.1
+gully_sched,cell_power_mw,8.72189
 gully_sched,core_area_um2,30338.2
 gully_sched,die_area_um2,31883.2
-gully_sched,excepted_endpoints,732
+gully_sched,excepted_endpoints,736
 gully_sched,exceptions,12
-gully_sched,hold_slack_ns,0.002204
+gully_sched,hold_slack_ns,0.005832
 gully_sched,max_delays_ns,1.176
 gully_sched,period_ns,1.176
-gully_sched,power_mw,73.8177
-gully_sched,setup_slack_ns,0.020554
-gully_sched,synth_cells,89705
-gully_sched,timed_endpoints,47836
-gully_sched,wire_length_um,590130
+gully_sched,power_mw,72.5186
+gully_sched,setup_slack_ns,0.008375
+gully_sched,synth_cells,89407
+gully_sched,timed_endpoints,47864
+gully_sched,wire_length_um,578242
 gully_sched_r11,bench_frame_cycles,1847
 gully_sched_r11,bench_idle_end_ns,21911
 gully_sched_r11,bench_idle_start_ns,16031
