@@ -685,4 +685,6 @@ and F17 and F18 the release runs of release 2.0.
      - Release 1.2's breakdown is made first, from F15's build.
      - runs/i2_idle_respin.rst (release 1.2: 400 free registers, 261 on
        core_clk and 139 on ring_clk)
-     - closed: the record gives release 1.2's breakdown from F15
+     - closed: the record gives release 1.2's breakdown from F15 and
+       release 2.0's from F17 side by side (249 free registers, 110 on
+       core_clk and 139 on ring_clk)
