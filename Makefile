@@ -189,6 +189,7 @@ early: ci-flow
 # placement, so the keep-outs are judged in make signoff.
 check-place: ci-flow
 	$(call timed,$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(CI_ODB) PLACEMENT_STAGE=global)
+	$(call timed,$(MAKE) --no-print-directory check-floorplan-bad PLACED_ODB=$(CI_ODB) PLACEMENT_STAGE=global)
 
 # Everything, outside CI
 # The flow to GDS with its post-route ECO, the hand-off views, the whole

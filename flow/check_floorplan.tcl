@@ -60,14 +60,15 @@ if {$stage ni {global detailed}} {
   item "placement stage" 0 "PLACEMENT_STAGE is '$stage', not global or detailed"
   finish
 }
+set floorplan [expr {[info exists ::env(FLOORPLAN_ODB)] && $::env(FLOORPLAN_ODB) ne "" ? $::env(FLOORPLAN_ODB) : "$results/2_floorplan.odb"}]
 need_file $placed
-need_file $results/2_floorplan.odb
+need_file $floorplan
 set chains_path [expr {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" ? $::env(SCAN_CHAINS) : "$results/scan_chains.txt"}]
 need_file $chains_path
 need_file signoff/gully_sched.sources.toml
 
 set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $results/2_floorplan.odb
+odb::read_db $synth_db $floorplan
 set synth_area 0.0
 foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
@@ -115,10 +116,12 @@ set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 
-set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
+# The target's band is 0.5 points either way of the figure shown to 0.1
+set utilization [format %.1f [expr {100.0 * $synth_area / ($core_width * $core_height)}]]
 set target [dict get $settings FLOORPLAN_UTILIZATION]
-item "utilization at floorplan" [expr {abs($utilization - $target) <= 1.0}] \
-  [format "%.2f%% of the %.3f x %.3f um core, target %s%%" $utilization $core_width $core_height $target]
+item "utilization at floorplan" [expr {$utilization >= $target - 0.5 && $utilization <= $target + 0.5}] \
+  [format "%s%% of the %.3f x %.3f um core, target %s%% (%.1f to %.1f)" $utilization $core_width $core_height \
+     $target [expr {$target - 0.5}] [expr {$target + 0.5}]]
 
 set aspect [expr {$core_width / $core_height}]
 set target [dict get $settings FLOORPLAN_ASPECT]

@@ -95,7 +95,29 @@ gds: route
 # PLACED_ODB picks the stage to check; CI checks the globally placed one.
 check-floorplan:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(FLOW_PLATFORM) PLACED_ODB=$(PLACED_ODB) SCAN_CHAINS=$(SCAN_CHAINS) \
-	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	  FLOORPLAN_ODB=$(CHECK_FLOORPLAN_INPUT) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The same check on a copy of the floorplan filled to 52.8%, inside the old
+# band of one point and outside the target's, must fail on utilization.
+.PHONY: check-floorplan-bad
+CHECK_FLOORPLAN_INPUT ?=
+OVERFILL_PCT ?= 52.8
+OVERFILL_OUT ?= build/overfill
+
+check-floorplan-bad:
+	mkdir -p $(OVERFILL_OUT)
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb OVERFILL_ODB=$(OVERFILL_OUT)/2_floorplan.odb OVERFILL_PCT=$(OVERFILL_PCT) \
+	  openroad -no_init -no_splash -exit checks/overfill_floorplan.tcl > $(OVERFILL_OUT)/overfill.log 2>&1 \
+	  || { cat $(OVERFILL_OUT)/overfill.log; echo "CHECK-FLOORPLAN-BAD FAIL: no overfilled copy"; exit 1; }
+	@grep overfill: $(OVERFILL_OUT)/overfill.log
+	@status=0; $(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_INPUT=$(OVERFILL_OUT)/2_floorplan.odb \
+	  > $(OVERFILL_OUT)/check.log 2>&1 || status=$$?; \
+	grep "utilization at floorplan" $(OVERFILL_OUT)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL utilization at floorplan" $(OVERFILL_OUT)/check.log; then \
+	  echo "CHECK-FLOORPLAN-BAD PASS: the check failed the floorplan filled to $(OVERFILL_PCT)%"; \
+	else \
+	  echo "CHECK-FLOORPLAN-BAD FAIL: the check did not fail utilization on the overfilled copy (exit $$status), see $(OVERFILL_OUT)/check.log"; exit 1; \
+	fi
 
 # The README's floorplan picture, from a placed or final database that is
 # already built

@@ -104,17 +104,17 @@ module demand_acc (
 
   assign clear_waiting = clear_pending | clear_request;
 
-  // A new request joins a clear already running and starts the address
-  // again, so two sets that need clearing finish together.
+  // A set that newly needs clearing joins a clear already running and starts
+  // the address again, so two sets that need clearing finish together. A
+  // request for a set that is already clearing leaves the address alone,
+  // since that set has taken no write since its clear began.
   always_comb begin
     clear_pending_next = 2'b00;
-    if (clear_waiting != 2'b00) begin
-      clear_restart = 1'b1;
+    clear_restart = (clear_waiting & ~clear_running) != 2'b00;
+    if (clear_restart)
       clear_running_next = clear_running | clear_waiting;
-    end else begin
-      clear_restart = 1'b0;
+    else
       clear_running_next = (clear_addr == 8'hff) ? 2'b00 : clear_running;
-    end
   end
 
   assign set_busy = clear_pending | clear_running;

@@ -2,8 +2,8 @@
 // wrf_stuff for each pair's filling, read its residual and queue a beat for every
 // nonzero leftover and for pair (31, 31). Each pair holds a credit until its beat
 // leaves the queue or is dropped, so back-pressure never overflows the queue. A
-// cut stops the walk, empties the queue and sends a closing beat after the beat
-// already on the pins.
+// cut stops the walk, empties the queue and owes a closing beat, sent after the
+// beat already on the pins and after the closing beats owed before it.
 module res_stream (
   input  logic              clk,
   input  logic              rst,
@@ -79,6 +79,7 @@ module res_stream (
   // Output stage
   logic       closing;
   logic       closing_first;
+  logic [15:0] closing_owed;
   logic       close_request;
   logic       loaded_any;
   logic       load;
@@ -93,6 +94,13 @@ module res_stream (
   (* keep *) logic [3:0] read_step;
   (* keep *) logic       pop_ready;
   (* keep *) logic       pop_last;
+  (* keep *) logic       owed_more;
+  (* keep *) logic       closing_taken;
+  (* keep *) logic       closing_held;
+  (* keep *) logic       first_taken;
+  (* keep *) logic       first_held;
+  (* keep *) logic [15:0] owed_taken;
+  (* keep *) logic [15:0] owed_held;
 
   // Walk
   assign cut_hit = cut & active;
@@ -228,20 +236,37 @@ module res_stream (
 
   assign offer_idle = res_valid ? '0 : offer;
 
+  // Owed closing beats
+  // closing holds the next closing beat and closing_owed counts those behind
+  // it. A stream cut while a closing beat waits has sent nothing, since no
+  // beat leaves ahead of a closing one, so every beat behind the next one
+  // carries res_first. A waiting closing beat keeps res_valid high, so there
+  // load is res_ready, and each register takes one of two kept values that
+  // res_ready selects in its last gate.
+  assign owed_more = closing_owed != 16'd0;
+  assign closing_taken = closing & (cut_hit | owed_more);
+  assign closing_held = closing | cut_hit & res_valid;
+  assign first_taken = closing ? ~owed_more & ~loaded_any | owed_more
+                               : cut_hit ? ~loaded_any : closing_first;
+  assign first_held = (!closing && cut_hit) ? ~loaded_any : closing_first;
+  assign owed_taken = (closing && !cut_hit && owed_more) ? closing_owed - 16'd1 : closing_owed;
+  assign owed_held = (closing && cut_hit) ? closing_owed + 16'd1 : closing_owed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       closing <= 1'b0;
       closing_first <= 1'b0;
+      closing_owed <= 16'd0;
       loaded_any <= 1'b0;
       pop_taken <= 1'b0;
       res_cuts <= 16'd0;
     end else begin
       pop_taken <= pop;
-      closing <= close_request & ~load;
-      if (cut_hit) begin
-        closing_first <= ~loaded_any;
+      closing <= res_ready ? closing_taken : closing_held;
+      closing_first <= res_ready ? first_taken : first_held;
+      closing_owed <= res_ready ? owed_taken : owed_held;
+      if (cut_hit)
         res_cuts <= res_cuts + 16'd1;
-      end
       if (start)
         loaded_any <= 1'b0;
       else if (pop)
@@ -272,8 +297,12 @@ module res_stream (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst) begin
       assert (res_valid || {res_first, res_last, res_src, res_dst, res_count} == '0);
+      assert (closing || closing_owed == 16'd0);
+      assert (!closing || res_valid);
+      assert (!(closing && cut_hit && !load && closing_owed == 16'hffff));
+    end
   end
 
   assign busy = walking | rc_valid | (stage_valid != '0) | ~empty | res_valid

@@ -234,6 +234,7 @@ module wrf_stuff (
       step_count <= 5'd0;
       frz_re <= 1'b0;
       read_fill <= 1'b0;
+      fill_read <= 1'b0;
       read_count <= 8'd0;
       slack_start <= 1'b0;
       done <= 1'b0;
@@ -258,6 +259,7 @@ module wrf_stuff (
           step_count <= 5'd0;
           if (read_count == 8'hff) begin
             frz_re <= 1'b0;
+            fill_read <= 1'b0;
             state <= state_t'((state == SUM) ? SUM_WAIT : FILL_WAIT);
           end
         end
@@ -291,6 +293,7 @@ module wrf_stuff (
             state <= FILL;
             frz_re <= 1'b1;
             read_fill <= 1'b1;
+            fill_read <= 1'b1;
             read_count <= 8'd0;
           end
         end
@@ -623,9 +626,8 @@ module wrf_stuff (
   // Filling: lanes 0 and 1 take rows 0 to 15, lanes 2 and 3 rows 16 to 31,
   // and the even lanes the even destination. The rc port uses lane 0 and
   // column factors use all four lanes with q and the reciprocal. The filling's
-  // reads are told apart by frz_re and read_fill, two registers, so that no
-  // state decode comes ahead of the wide selects.
-  assign fill_read = frz_re & read_fill;
+  // reads have a register of their own, fill_read, so that neither a state
+  // decode nor the read enable's other loads come ahead of the wide selects.
   assign select_row = fill_read ? read_row : rc_row[3:0];
   assign select_pair = fill_read ? read_count[7:4] : rc_col[4:1];
   assign slack_lo = row_slack[{1'b0, select_row}];
