@@ -225,8 +225,8 @@ resets are independent, and each can be used alone.
        first report offered then is taken. The ring sends the set again by
        itself, and frame syncs before it arrives are counted as skipped.
    * - ``ring_rst_n``
-     - the ring registers and SET_VALID, so no more sets are sent and the
-       core keeps running on the set it has
+     - the ring registers, the committed set among them, and SET_VALID, so
+       no more sets are sent and the core keeps running on the set it has
      - a word offered on the fifth rising edge of ``ring_clk`` after the pin
        rises is taken and answered. The ring master waits five ring cycles.
 
@@ -239,9 +239,9 @@ Frame timer
 ===========
 
 ``frm_sync`` is a one-cycle pulse, at least 5,000 ``core_clk`` cycles from the
-previous one. The frame period must cover FRAME_SLOTS slots plus MAX_CONFIGS
-guards of GUARD_SLOTS slots, all times SLOT_CYCLES, because the next frame
-sync stops the play-out wherever it is.
+previous one. The frame period must also cover the longest play-out, because
+the next frame sync stops the play-out wherever it is. The gully_sched
+specification gives that bound in Schedule store and play-out.
 
 Register ring
 =============
@@ -249,10 +249,10 @@ Register ring
 Each copy is one node of the chip's register ring. ``ring_in_valid`` and
 ``ring_in_data`` come from the previous node and ``ring_out_valid`` and
 ``ring_out_data`` go to the next, all on ``ring_clk``. A word is registered
-at the input and at the output, so it leaves two ring cycles after it came
-in, and a word may come in every cycle. A read or write whose node field
-(bits 45:40) equals ``ring_node_id`` is answered in place, and every other
-word passes unchanged.
+at the input and at the output, so the next node takes it on the second
+rising edge of ``ring_clk`` after this one took it, and a word may come in
+every cycle. A read or write whose node field (bits 45:40) equals
+``ring_node_id`` is answered in place, and every other word passes unchanged.
 
 ``ring_node_id`` is strapped on the chip, to a value of its own for each copy,
 and must not change while the ring runs. It is constrained like a ring input
@@ -270,7 +270,7 @@ when a counter of the demand set frozen at the latest frame sync reached
 65,535, so firmware can tell which frame's demand was clipped and scale that
 frame's residual accounting. Bit 0, SATURATED, keeps its meaning and stays set
 until a core reset. The core renews bit 2 on the edge that ends cycle 2 of
-every frame sync, and the ring copy follows within about 10 ring cycles, so
+every frame sync, and the ring copy follows within 10 ring cycles, so
 a read 25 ring cycles or more after a frame sync returns the bit for the
 frame that sync ended. A report taken in the frame-sync cycle counts for the
 ending frame. Every other register reads as in release 1.0.
@@ -279,9 +279,11 @@ The ring keeps its status copy through a core reset. A STATUS read in the
 first ring cycle after ``core_rst_n`` rises still returns the old bits 0 and
 2, and reads taken from the tenth rising edge of ``ring_clk`` after the pin
 rises return 0 in both. A ring reset clears the copy, so the first word
-answered after it (the fifth ring edge) reads 0, and the core's values are
-back in reads from the tenth ring edge after ``ring_rst_n`` rises. Firmware
-that checks STATUS after either reset should wait those ten ring cycles.
+answered after it (the fifth ring edge) reads 0. The first status transfer
+after a ring reset carries the core's status as it stood when the reset took
+hold, and reads from the thirteenth ring edge after ``ring_rst_n`` rises
+return the current values. Firmware that checks STATUS should wait ten ring
+cycles after a core reset and thirteen after a ring reset.
 
 Residual stream
 ===============
@@ -295,10 +297,10 @@ The receiver (the electrical packet scheduler) must keep to these rules:
   beat for pair (31, 31), which carries ``res_last``. Between them come the
   pairs with nonzero leftover in row-major order, each once. A frame that left
   nothing sends one beat (31, 31, 0) with both flags.
-* ``res_ready`` may stay low for any time, but a stream that has not ended
-  when the next decomposition reaches its slack step (cycle 262 or later) is
-  cut. The beat on the port stays until it is taken, then a closing beat
-  (31, 31, 0) with ``res_last`` follows.
+* ``res_ready`` may stay low for any time, but a stream whose last beat is
+  not yet on the port when the next decomposition reaches its slack step is
+  cut in cycle 262 of that decomposition. The beat on the port stays until it
+  is taken, then a closing beat (31, 31, 0) with ``res_last`` follows.
 * A core reset ends a stream without ``res_last``. The receiver must drop a
   stream whose ``res_last`` never came when the next ``res_first`` arrives.
 

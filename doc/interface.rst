@@ -195,7 +195,7 @@ Ports
      -
      - north
      -
-     - 850 MHz core clock
+     - core clock, 1 GHz or 850 MHz by speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -229,7 +229,7 @@ Ports
      - 8
      -
      - north
-     - 0
+     -
      - scan chain outputs
 
 Every port is registered next to its pin. The outside delays, against the
@@ -285,9 +285,9 @@ Register ring
 =============
 
 A ring word is taken on a rising edge of ``ring_clk`` where ``ring_in_valid``
-is high. The word, or its response, leaves with ``ring_out_valid`` on the
-second rising edge after it was taken (it is seen on the outputs two ring
-cycles later). A word may come in every cycle. The format, the registers and
+is high. The word, or its response, is on ``ring_out_valid`` and
+``ring_out_data`` from the next rising edge, so the next node takes it on the
+second. A word may come in every cycle. The format, the registers and
 their reset values are in the specification (Register ring and Registers).
 Writes take effect in the cycle the response leaves.
 
@@ -320,14 +320,22 @@ Overrun at each step
    outcome: OVERRUNS counts one, the abandoned half of the store is not
    played, the play-out restarts the last complete schedule (or keeps the
    reset state if there is none) in cycle 4, the newly frozen set is
-   decomposed, and ``rpt_ready`` is low from cycle 1 until the abandoned set
-   is cleared (at most 260 cycles). A schedule that completes in cycle 0 or
-   later counts as not complete. A frame sync during a residual stream, or
-   during the play-out, is not an overrun.
+   decomposed, and the abandoned set becomes active. An overrun up to cycle
+   551 of the abandoned decomposition clears that set anew, and ``rpt_ready``
+   is low from cycle 1 until it is clear (at most 260 cycles). From cycle 552
+   to 807 the set's background clear goes on instead, and ``rpt_ready`` is
+   low from cycle 1 and high again in cycle 809 of the abandoned
+   decomposition. An overrun from cycle 808 on leaves ``rpt_ready`` high. A
+   schedule that completes in cycle 0 or later counts as not complete. A frame
+   sync during a residual stream, or during the play-out, is not an overrun.
 
 Two overruns close together
    When a set that is still being cleared is frozen, it is not decomposed and
    SKIPPED counts one, and ``rpt_ready`` stays low until both sets are clear.
+   A set that newly needs clearing joins the running clear, so both end
+   together. For example, after frame syncs in cycles A, B, C and D, each 20
+   to 200 cycles after the one before, ``rpt_ready`` is high again by cycle
+   C + 261.
 
 Ring write at a frame sync
    The core uses, from each frame sync, the newest complete set captured by the
@@ -337,11 +345,11 @@ Ring write at a frame sync
    core never sees part of a commit.
 
 Residual stream meeting the next filling
-   A stream that has not sent its last beat when the next decomposition
-   reaches its slack step (cycle 262 or later) is cut. The beat on the port, if
-   any, stays until it is taken, then a closing beat (31, 31, 0) with
-   ``res_last`` follows, and RES_CUTS counts one. Entries not yet sent are
-   dropped.
+   A stream whose last beat is not yet on the port when the next
+   decomposition reaches its slack step is cut in cycle 262 of that
+   decomposition. The beat on the port, if any, stays until it is taken, then
+   a closing beat (31, 31, 0) with ``res_last`` follows, and RES_CUTS counts
+   one. Entries not yet sent are dropped.
 
 Schedule store read and write
    The play-out's read and a decomposition's write can fall in one cycle. The
@@ -370,20 +378,22 @@ Status read after a core reset
 Ring reset in mid-transfer
    A word in the node is dropped, ``ring_out_valid`` is low from the third
    ``ring_clk`` edge after ``ring_rst_n`` falls, and the registers return to
-   their reset values. A set transfer in flight is dropped on the core side
-   without a capture, so the core keeps the set it has and keeps running.
-   The status copies return to 0 with the rest, and a STATUS read in the
-   first word answered after the reset returns 0. The core's values come back
-   with the next status transfer, and every read taken on the tenth rising
-   edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, returns them.
+   their reset values. A set transfer already requested when the reset takes
+   hold on that edge completes within a few core cycles, and the core keeps
+   that set. The status copies return to 0 with the rest, and a STATUS read
+   in the first word answered after the reset returns 0. The first status transfer after
+   the reset carries the core's status as it stood when the reset took hold.
+   Every read taken on the thirteenth rising edge of ``ring_clk`` after
+   ``ring_rst_n`` rises, or later, returns the current values.
 
 First cycle after each reset
    The internal reset of a domain is released from the fourth rising edge of
    its clock after the pin rises (one edge later if the rise comes too close
    to an edge). For the core, ``rpt_ready`` rises 257 cycles after that (the
-   256-cycle clear, then the ready register), and the first report offered
-   then is taken. A frame sync in the first cycle
-   after the core reset ends is taken as a boundary and counted as skipped,
-   since no set has been received yet. For the ring, a word offered on the
-   fifth rising edge after ``ring_rst_n`` rises is taken and answered. Words
-   on earlier edges are dropped, so the ring master waits five ring cycles.
+   256-cycle clear, then the ready register) even when a frame sync falls in
+   the clear, and the first report offered then is taken. A frame sync in the
+   first cycle after the core reset ends is taken as a boundary and counted as
+   skipped, since no set has been received yet. For the ring, a word offered
+   on the fifth rising edge after ``ring_rst_n`` rises is taken and answered.
+   Words on earlier edges are dropped, so the ring master waits five ring
+   cycles.

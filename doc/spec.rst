@@ -266,7 +266,10 @@ After a core reset the four macros are cleared in parallel (256 cycles), and
 background after the filling has read it, or at once if it is not decomposed.
 If a set becomes active before its clear is done, ``rpt_ready`` is already low
 in cycle 1 and stays low until the clear is done. This needs the ``frm_sync``
-pin itself in the logic in front of the ``rpt_ready`` register. If both sets need clearing, they are cleared together.
+pin itself in the logic in front of the ``rpt_ready`` register. A set that
+needs clearing while the other set's clear runs joins that clear and the
+address starts again, so both clears end together. A clear request for a set
+whose clear is already running leaves the clear and its address as they are.
 
 Filling
 =======
@@ -347,17 +350,17 @@ no bank is given two accesses in one cycle.
 Threshold and peeling
 =====================
 
-The largest filled entry M is kept while writing. The first threshold is
+The largest filled entry M is taken over the matrix after the remainder
+placement. The first threshold is
 
 .. code-block:: text
 
    T0 = max(floor, largest power of two at or below M)
 
 where the floor is ``2^FLOOR_LOG2``. A frame whose demand is all zero (every
-row sum is 0), or whose F is 0, ends at once with an empty schedule, runs no
-matching and leaves the start wave where it was. The filling alone is never
-scheduled. Starting at the floor
-when M is below it means that nothing is flagged, the first matching is empty
+row sum is 0), or whose F is 0, ends after the filling, by cycle 813, with an
+empty schedule, runs no matching and leaves the start wave where it was. The
+filling alone is never scheduled. Starting at the floor when M is below it means that nothing is flagged, the first matching is empty
 at the floor and the frame ends with an empty schedule, which is what the
 floor is for.
 
@@ -377,8 +380,9 @@ A flag is set where the residual is at or above T. A peel runs as follows:
 
 The frame ends after MAX_CONFIGS configurations, when the scheduled slots
 reach F, or when the matching at the floor is empty. The start wave advances
-by one after every matching, accepted or dropped, and is reset only by the
-core reset, so it carries from frame to frame.
+by one after every matching, accepted or dropped, and after the empty matching
+at the floor that ends the frame. It is reset only by the core reset, so it
+carries from frame to frame.
 
 Wavefront matching
 ------------------
@@ -510,11 +514,31 @@ G = GUARD_SLOTS, S = SLOT_CYCLES and w is each configuration's weight:
   with ``cfg_conn`` and ``cfg_perm`` all zero and ``cfg_guard`` low. The
   outputs then hold until the next frame sync.
 * An empty schedule plays as the closing load alone, in cycle 4.
+* The next frame sync stops the play-out wherever it is. A load due in cycle 1
+  after that frame sync still happens, and none due in cycle 2 or 3 does.
+  ``cfg_conn``, ``cfg_perm`` and ``cfg_guard`` hold from cycle 2 until the new
+  load in cycle 4.
 
-The next frame sync stops the play-out wherever it is, so the timer's frame
-period must cover F slots plus MAX_CONFIGS guards. When nothing is to be
-played (after a core reset, until the first complete schedule) there is no
-load and ``cfg_conn`` is all zero with ``cfg_guard`` high.
+Because the next frame sync stops the play-out, the frame period must cover
+the longest play-out. The next frame's first load in cycle 4 makes up for the
+four cycles before configuration 0, so a play-out needs the sum of its
+spacings. With every weight at least 1 and the weights summing to at most F,
+every schedule is played in full when the frame period is at least
+
+.. code-block:: text
+
+   (FRAME_SLOTS + MAX_CONFIGS x GUARD_SLOTS) x SLOT_CYCLES
+      + MAX_CONFIGS x max(0, 4 - (GUARD_SLOTS + 1) x SLOT_CYCLES)
+
+cycles. The second term covers configurations whose spacing is raised to 4
+cycles. For example, with the reset values G = 0 and S = 1, MAX_CONFIGS = 32
+and F = 5,000, the period must be at least 5,096 cycles. A shorter period can
+leave the last configurations of a schedule unloaded or cut short, while the
+residual stream counts their slots as served.
+
+When nothing is to be played (after a core reset, until the first complete
+schedule) there is no load and ``cfg_conn`` is all zero with ``cfg_guard``
+high.
 
 The play-out reads the store ahead of each load and has priority over the
 decomposition's writes, which wait for the next free cycle. A load is never
@@ -535,21 +559,26 @@ where ``a[i][j]`` is the amount placed at (i, j) by the remainder pass, or 0.
 The filling ``g[i][j]`` is computed again at readout from the kept ``p[i]`` and
 ``f[j]``.
 
-The walk visits the pairs in row-major order (source, then destination). A
-beat is sent for every pair with nonzero leftover, and always for pair
-(31, 31), which carries ``res_last``. The first beat carries ``res_first``. So
-a frame that left nothing sends one beat (31, 31, 0) with both flags. A beat is
-taken on a rising edge where ``res_valid`` and ``res_ready`` are both high, and
-the beat's fields hold while ``res_valid`` is high and ``res_ready`` is low.
+The walk visits the pairs in row-major order (source, then destination), one
+pair a cycle while the receiver keeps up. A beat is sent for every pair with
+nonzero leftover, and always for pair (31, 31), which carries ``res_last``.
+The first beat carries ``res_first``. So a frame that left nothing sends one
+beat (31, 31, 0) with both flags. A beat is taken on a rising edge where
+``res_valid`` and ``res_ready`` are both high, and the beat's fields hold
+while ``res_valid`` is high and ``res_ready`` is low.
 
 The next frame's slack step needs the registers that hold ``p[i]`` and
 ``f[j]``, and the filling after it writes the banks. A stream that has not sent
-its last beat when the next decomposition reaches its slack step (about 262
-cycles after the frame sync) is cut. A beat already offered stays until it is
-taken, then a closing beat (31, 31, 0) with ``res_last`` is sent, and the
-RES_CUTS counter counts the stream. A core reset cuts a stream without
-``res_last``, and the receiver drops such a stream when the next ``res_first``
-comes.
+its last beat when the next decomposition reaches its slack step is cut in
+cycle 262 of that decomposition. A stream whose last beat is already on the
+port is not cut. A beat already offered stays until it is taken, then a
+closing beat (31, 31, 0) with ``res_last`` is sent, and the RES_CUTS counter
+counts the stream. Every cut stream gets its own closing beat, in order, and
+a stream cut before its first beat gets one with both ``res_first`` and
+``res_last``. So while the receiver stalls across several frames, each cut
+stream still ends with its own ``res_last`` and is counted. A core reset cuts
+a stream without ``res_last``, and the receiver drops such a stream when the
+next ``res_first`` comes.
 
 Register ring
 =============
@@ -576,12 +605,12 @@ word is 48 bits with ``ring_in_valid``:
      - data
      - write data, or read data in a response
 
-A word is registered at the input and again at the output, so it leaves two
-ring cycles after it came in. A write or read whose node field equals
-``ring_node_id`` is answered in place: it leaves as a response (op 3) with the
-same node and address and, as data, the register's value after the write
-(for a write, the value held after clamping). Every other word passes
-unchanged. An idle cycle (valid low) passes as idle. A word of op 0 passes
+A word is registered at the input and again at the output, so the next node
+takes it on the second rising edge of ``ring_clk`` after this node took it. A
+write or read whose node field equals ``ring_node_id`` is answered in place:
+it leaves as a response (op 3) with the same node and address and, as data,
+the register's value after the write (for a write, the value held after
+clamping). Every other word passes unchanged. An idle cycle (valid low) passes as idle. A word of op 0 passes
 unchanged.
 
 Registers
@@ -643,7 +672,8 @@ Registers
      - RO
      - 2:0
      - 0
-     - bit 0 SATURATED (sticky until core reset), bit 1 SET_TAKEN, bit 2
+     - bit 0 SATURATED (sticky until core reset), bit 1 SET_TAKEN (1 once the
+       core has received a configuration set since its reset), bit 2
        FRAME_SATURATED (the set frozen at the latest frame sync saturated)
    * - 0x11
      - FRAMES
@@ -681,7 +711,9 @@ Registers
      - RO
      - 15:0
      - 0
-     - cycles from frame sync to the end of the last decomposition
+     - cycles from frame sync to the end of the last decomposition. A frame
+       sync in cycle LAST_CYCLES would have been an overrun, and one in the
+       next cycle finds the schedule complete
    * - 0x17
      - START_WAVE
      - RO
@@ -697,9 +729,10 @@ Registers
 
 A write to a read-only or unmapped address changes nothing, and such a read
 returns 0. A ranged field takes the value in its range nearest to the whole
-32-bit value written (0 becomes 1 for MAX_CONFIGS, MIN_MATCH and SLOT_CYCLES,
-40 or 64 becomes 32, FLOOR_LOG2 of 25 becomes 20). FRAME_SLOTS and GUARD_SLOTS
-keep the low bits of the written value.
+32-bit value written, taken as unsigned (0 becomes 1 for MAX_CONFIGS,
+MIN_MATCH and SLOT_CYCLES, 40, 64 or 0x80000000 becomes 32, FLOOR_LOG2 of 25
+becomes 20). FRAME_SLOTS and GUARD_SLOTS keep the low bits of the written
+value.
 
 Registers 0x01 to 0x06 are staging registers. Writing CTRL with COMMIT set
 copies all six into the committed set in one ring cycle, so the core only ever
@@ -714,8 +747,8 @@ carried by the next one.
 The core keeps the newest complete set it received and uses it from the next
 frame sync. It starts no decomposition until it has received one set since its
 own reset, and a frame sync before that is counted as skipped. STATUS and the
-counters are copied to the ring the same way in the other direction, so a read
-returns a copy at most a few ring cycles old (about 10 ring cycles).
+counters are copied to the ring the same way in the other direction, so away
+from a reset a read returns a copy at most 10 ring cycles old.
 
 The status transfer is one 115-bit word. Bits 113:0 carry the fields of
 release 1.0 in their released places (SATURATED in bit 0, SET_TAKEN in bit 1,
@@ -731,7 +764,8 @@ Overrun
    overrun. The frame in progress is abandoned, its half of the store is not
    played, the play-out repeats the last complete schedule, the sets still
    swap, OVERRUNS counts it, and the newly frozen set is decomposed. The
-   abandoned set becomes active and is cleared first, with ``rpt_ready`` low.
+   abandoned set becomes active, and ``rpt_ready`` is low until its clear is
+   done (the interface document gives the cycles).
    A schedule whose completion falls in the frame-sync cycle or later is not
    complete at that frame sync, so that frame sync is an overrun.
 
@@ -755,17 +789,21 @@ Core reset alone
    ``cfg_conn`` all zero with ``cfg_guard`` high, ``res_valid`` low, an
    unterminated stream, and ``rpt_ready`` low until the 256-cycle clear. The
    ring keeps forwarding and answering from its own registers, and the core
-   gets the set again within one transfer once its reset ends. Status copies
-   on the ring keep their last values until the core sends new ones, so a
-   read soon after the reset returns the old SATURATED and FRAME_SATURATED
-   (the interface document gives the cycles).
+   gets the set again within 16 ring cycles after its internal reset ends.
+   Status copies on the ring keep their last values until the core sends new
+   ones, so a read soon after the reset returns the old SATURATED and
+   FRAME_SATURATED (the interface document gives the cycles).
 
 Ring reset alone
    The ring registers return to their reset values and SET_VALID is cleared,
-   so no more sets are sent and the core keeps running on the set it has.
-   ``ring_out_valid`` is low during the reset and words that come in are
-   dropped. The ring master waits five ring cycles after releasing
-   ``ring_rst_n`` before it sends the next word.
+   so no more sets are sent. The committed set returns to the reset values
+   too, so SET_VALID written alone after the reset sends those. A set
+   transfer already requested when the reset takes hold completes, and the
+   core keeps that set and runs on it. The first status transfer after the
+   reset carries the core's status as it stood when the reset took hold (the
+   interface document gives the cycles). ``ring_out_valid`` is low during the
+   reset and words that come in are dropped. The ring master waits five ring
+   cycles after releasing ``ring_rst_n`` before it sends the next word.
 
 Floorplan and clocking
 ======================
