@@ -28,8 +28,9 @@ runs as in the run table under runs/.
        guard of 100 slots and 32 configurations need 13,200 slots in a
        10,000-slot frame.
      - high
-     - F counts service slots only, the frame period covers F plus the
-       guards, and a programmed floor stops tiny configurations.
+     - F counts service slots only, the frame period covers the longest
+       play-out (specification, Schedule store and play-out), and a
+       programmed floor stops tiny configurations.
      - bench ``directed``: large guard, play-out ends before the next frame
        sync; floor 16, no configuration below it
      - closed: ``directed`` passes
