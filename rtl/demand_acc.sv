@@ -42,6 +42,7 @@ module demand_acc (
   logic        held_next;
   logic [1:0]  clear_request;
   logic [1:0]  clear_waiting;
+  logic [1:0]  clear_joining;
   logic        clear_restart;
   logic [1:0]  clear_pending_next;
   logic [1:0]  clear_running_next;
@@ -107,15 +108,12 @@ module demand_acc (
   // A set that newly needs clearing joins a clear already running and starts
   // the address again, so two sets that need clearing finish together. A
   // request for a set that is already clearing leaves the address alone,
-  // since that set has taken no write since its clear began.
-  always_comb begin
-    clear_pending_next = 2'b00;
-    clear_restart = (clear_waiting & ~clear_running) != 2'b00;
-    if (clear_restart)
-      clear_running_next = clear_running | clear_waiting;
-    else
-      clear_running_next = (clear_addr == 8'hff) ? 2'b00 : clear_running;
-  end
+  // since that set has taken no write since its clear began, and a clear
+  // writing its last address ends there.
+  assign clear_joining = clear_waiting & ~clear_running;
+  assign clear_restart = clear_joining != 2'b00;
+  assign clear_pending_next = 2'b00;
+  assign clear_running_next = ((clear_addr == 8'hff) ? 2'b00 : clear_running) | clear_joining;
 
   assign set_busy = clear_pending | clear_running;
   assign set_busy_next = clear_pending_next | clear_running_next;
