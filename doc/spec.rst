@@ -772,6 +772,8 @@ Overrun
 Skipped frame
    A set that is frozen while its clear is still running received no reports.
    It finishes its clear, is not decomposed, and SKIPPED counts the frame. A
+   clear whose last write falls in the cycle in which the sets swap (the
+   cycle after the frame sync) is done, so that set is decomposed. A
    frame sync before the first configuration set since the core reset is
    skipped the same way.
 

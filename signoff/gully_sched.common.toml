@@ -127,6 +127,13 @@ plusargs = ["+test=workload +case=tests/cases/workload.txt",
             "+test=random +case=tests/cases/random_2.txt",
             "+test=frame_saturated +case=tests/cases/saturation.txt"]
 
+# Clears after a core reset and after close frame syncs, and the closing
+# beats of cut streams (tb/defect_tb.sv)
+[[extra_bench]]
+top = "defect_tb"
+files = ["tb/defect_tb.sv"]
+plusargs = ["+test=clear_restart", "+test=close_syncs", "+test=cut_closing"]
+
 # The peel loop checker (tb/peel_bound.sv) is no extra bench here, because it
 # reads the peel controller by name and the mutant runs simulate a flattened
 # design without those names. It runs from make peel-bound-runs instead.
