@@ -80,6 +80,7 @@ module res_stream (
   logic       closing;
   logic       closing_first;
   logic [15:0] closing_owed;
+  logic       owed_moved;
   logic       close_request;
   logic       loaded_any;
   logic       load;
@@ -99,8 +100,6 @@ module res_stream (
   (* keep *) logic       closing_held;
   (* keep *) logic       first_taken;
   (* keep *) logic       first_held;
-  (* keep *) logic [15:0] owed_taken;
-  (* keep *) logic [15:0] owed_held;
 
   // Walk
   assign cut_hit = cut & active;
@@ -241,22 +240,22 @@ module res_stream (
   // it. A stream cut while a closing beat waits has sent nothing, since no
   // beat leaves ahead of a closing one, so every beat behind the next one
   // carries res_first. A waiting closing beat keeps res_valid high, so there
-  // load is res_ready, and each register takes one of two kept values that
-  // res_ready selects in its last gate.
-  assign owed_more = closing_owed != 16'd0;
+  // load is res_ready. To keep res_ready off the count, a cut always adds to
+  // it and a beat moved up from it is taken off one cycle later, with
+  // owed_more seeing that beat as gone in the meantime.
+  assign owed_more = owed_moved ? closing_owed > 16'd1 : closing_owed != 16'd0;
   assign closing_taken = closing & (cut_hit | owed_more);
   assign closing_held = closing | cut_hit & res_valid;
-  assign first_taken = closing ? ~owed_more & ~loaded_any | owed_more
+  assign first_taken = closing ? owed_more | ~loaded_any
                                : cut_hit ? ~loaded_any : closing_first;
   assign first_held = (!closing && cut_hit) ? ~loaded_any : closing_first;
-  assign owed_taken = (closing && !cut_hit && owed_more) ? closing_owed - 16'd1 : closing_owed;
-  assign owed_held = (closing && cut_hit) ? closing_owed + 16'd1 : closing_owed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closing <= 1'b0;
       closing_first <= 1'b0;
       closing_owed <= 16'd0;
+      owed_moved <= 1'b0;
       loaded_any <= 1'b0;
       pop_taken <= 1'b0;
       res_cuts <= 16'd0;
@@ -264,7 +263,8 @@ module res_stream (
       pop_taken <= pop;
       closing <= res_ready ? closing_taken : closing_held;
       closing_first <= res_ready ? first_taken : first_held;
-      closing_owed <= res_ready ? owed_taken : owed_held;
+      owed_moved <= closing & res_ready;
+      closing_owed <= closing_owed + 16'(closing & cut_hit) - 16'(owed_moved && closing_owed != 16'd0);
       if (cut_hit)
         res_cuts <= res_cuts + 16'd1;
       if (start)
@@ -299,9 +299,9 @@ module res_stream (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (res_valid || {res_first, res_last, res_src, res_dst, res_count} == '0);
-      assert (closing || closing_owed == 16'd0);
+      assert (closing || !owed_more);
       assert (!closing || res_valid);
-      assert (!(closing && cut_hit && !load && closing_owed == 16'hffff));
+      assert (!(closing && cut_hit && closing_owed == 16'hffff));
     end
   end
 
