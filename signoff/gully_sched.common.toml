@@ -132,7 +132,8 @@ plusargs = ["+test=workload +case=tests/cases/workload.txt",
 [[extra_bench]]
 top = "defect_tb"
 files = ["tb/defect_tb.sv"]
-plusargs = ["+test=clear_restart", "+test=close_syncs", "+test=cut_closing"]
+plusargs = ["+test=clear_restart", "+test=close_syncs", "+test=cut_closing",
+            "+test=cut_closing_sweep"]
 
 # The peel loop checker (tb/peel_bound.sv) is no extra bench here, because it
 # reads the peel controller by name and the mutant runs simulate a flattened

@@ -7,6 +7,7 @@ module defect_tb;
   localparam int FRAME_GAP = 5000;
   localparam int CLEAR_READY = 257;
   localparam int WATCHDOG_US = 200;
+  localparam int SWEEP_WATCHDOG_US = 400;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -69,9 +70,15 @@ module defect_tb;
   always @(posedge core_clk)
     cycle++;
 
+  // The sweep runs 26 rounds of 7,000 to 9,500 cycles, past 200 us at 1.176 ns.
   initial begin
-    #(WATCHDOG_US * 1000.0);
-    $display("BENCH FAIL watchdog after %0d us", WATCHDOG_US);
+    string name = "";
+    int    limit_us = WATCHDOG_US;
+    void'($value$plusargs("test=%s", name));
+    if (name == "cut_closing_sweep")
+      limit_us = SWEEP_WATCHDOG_US;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog after %0d us", limit_us);
     $finish;
   end
 
@@ -482,6 +489,150 @@ module defect_tb;
     check_register(8'h13, 0, "SKIPPED");
   endtask
 
+  // Cut stream closing, res_ready swept
+  // The cut_closing rounds again, with res_ready rising in cycle C + x for x
+  // around C + 262, where B's stream is cut. A's closing beat is then taken
+  // before, in or after the cycle of that cut. The next round starts only
+  // after C's stream has ended, so no frame sync ever cuts C's stream.
+  // With res_ready up early, B's stream offers its beat (20, 3, 45) and its
+  // last beat back to back after A's closing beat, in C + x + 2 and
+  // C + x + 3. From cycle 262 nothing more of B is offered: a last beat on
+  // the port by C + 261 ends B uncut (x up to 258), one due later gives
+  // way to B's closing beat without res_first (x = 259), and from x = 260
+  // B has sent nothing and its closing beat carries both flags.
+  task automatic test_cut_closing_sweep();
+    int    release_cycle;
+    int    a, b, c;
+    int    cuts_before, cuts, overruns, skipped;
+    int    lasts;
+    int    errors_before;
+    int    closed_at;
+    bit    matched;
+    bit    closed_before = 1'b0, closed_at_cut = 1'b0, closed_after = 1'b0;
+    string line;
+    string relation;
+    string verdict;
+    int    cuts_expected;
+    beat_t expected[$];
+    res_ready_next = 1'b0;
+    bench_start(release_cycle);
+    at_cycle(release_cycle + 400);
+    commit_set(5, 1);
+    read_counter(8'h14, cuts_before);
+
+    for (int x = 250; x <= 275; x++) begin
+      if (x + 2 < 262)
+        expected = '{make_beat(5, 22, 43, 1, 0), make_beat(31, 31, 0, 0, 1), make_beat(20, 3, 45, 1, 0),
+                     make_beat(31, 31, 0, 0, 1), make_beat(21, 4, 45, 1, 0), make_beat(31, 31, 0, 0, 1)};
+      else
+        expected = '{make_beat(5, 22, 43, 1, 0), make_beat(31, 31, 0, 0, 1), make_beat(31, 31, 0, 1, 1),
+                     make_beat(21, 4, 45, 1, 0), make_beat(31, 31, 0, 0, 1)};
+      cuts_expected = (x + 3 < 262) ? 1 : 2;
+      errors_before = errors;
+      offered.delete();
+      taken.delete();
+
+      // A and B
+      send_report(5, 22, 48);
+      send_report(9, 14, 40);
+      send_report(12, 7, 60);
+      a = cycle + 10;
+      pulse_sync(a);
+      at_cycle(a + 100);
+      send_report(20, 3, 50);
+
+      b = a + 2500;
+      at_cycle(b - 1);
+      if (offered.size() != 1 || taken.size() != 0 || !same_beat(offered[0], expected[0]))
+        fail($sformatf("x = %0d: beats offered between A and B: %s; expected %s held", x,
+                       describe_all(offered), describe(expected[0])));
+      pulse_sync(b);
+      at_cycle(b + 100);
+      send_report(21, 4, 50);
+
+      // C and res_ready
+      c = b + 2500;
+      pulse_sync(c);
+      at_cycle(c + x - 1);
+      if (offered.size() != 1 || taken.size() != 0)
+        fail($sformatf("x = %0d: %0d beats offered and %0d taken before res_ready rose, only the held beat expected",
+                       x, offered.size(), taken.size()));
+
+      // The beat monitor copies res_ready_next on the falling edge. Setting it
+      // after the rising edge keeps the copy out of the falling edge of
+      // cycle C + x - 1, where the two processes would race.
+      @(posedge core_clk);
+      res_ready_next = 1'b1;
+
+      // Three streams end, the last one C's
+      lasts = 0;
+      while (lasts < 3 && cycle < c + 4300) begin
+        @(negedge core_clk);
+        lasts = 0;
+        foreach (taken[k])
+          lasts += int'(taken[k].last);
+      end
+      if (lasts < 3)
+        fail($sformatf("x = %0d: %0d beats with res_last taken by cycle C + 4300, three expected (A's, B's and C's streams)",
+                       x, lasts));
+
+      read_counter(8'h14, cuts);
+      read_counter(8'h12, overruns);
+      read_counter(8'h13, skipped);
+
+      // Beats and counters
+      matched = taken.size() == expected.size();
+      foreach (expected[k])
+        if (matched && !same_beat(taken[k], expected[k]))
+          matched = 1'b0;
+      if (!matched)
+        fail($sformatf("x = %0d: beats after res_ready rose: %s; expected %s", x, describe_all(taken),
+                       describe_all(expected)));
+      else if (taken[0].cycle != c + x)
+        fail($sformatf("x = %0d: held beat taken in cycle C + %0d, expected C + %0d", x, taken[0].cycle - c, x));
+      if (16'(cuts - cuts_before) != 16'(cuts_expected))
+        fail($sformatf("x = %0d: RES_CUTS went from %0d to %0d, %0d cuts expected", x, cuts_before, cuts,
+                       cuts_expected));
+      if (overruns != 0 || skipped != 0)
+        fail($sformatf("x = %0d: OVERRUNS reads %0d and SKIPPED %0d, both 0 expected", x, overruns, skipped));
+
+      relation = "";
+      if (matched) begin
+        closed_at = taken[1].cycle - c;
+        if (closed_at < 262) begin
+          relation = "A closed before B's cut";
+          closed_before = 1'b1;
+        end else if (closed_at == 262) begin
+          relation = "A closed in B's cut cycle";
+          closed_at_cut = 1'b1;
+        end else begin
+          relation = "A closed after B's cut";
+          closed_after = 1'b1;
+        end
+      end
+
+      verdict = "ok";
+      if (errors != errors_before)
+        verdict = "failed";
+      line = $sformatf("x = %0d %s, RES_CUTS +%0d", x, verdict, 16'(cuts - cuts_before));
+      if (relation != "")
+        line = {line, ", ", relation};
+      line = {line, ":"};
+      foreach (taken[k])
+        line = {line, k > 0 ? "," : "", $sformatf(" %s in C + %0d", describe(taken[k]), taken[k].cycle - c)};
+      if (taken.size() == 0)
+        line = {line, " no beats"};
+      note(line);
+
+      res_ready_next = 1'b0;
+      cuts_before = cuts;
+    end
+
+    if (!closed_before || !closed_at_cut || !closed_after)
+      fail($sformatf("A's closing beat was not taken before, in and after cycle C + 262 across the sweep (%0d, %0d, %0d)",
+                     closed_before, closed_at_cut, closed_after));
+  endtask
+
   // Main
   string test_name = "";
 
@@ -491,6 +642,7 @@ module defect_tb;
       "clear_restart": test_clear_restart();
       "close_syncs": test_close_syncs();
       "cut_closing": test_cut_closing();
+      "cut_closing_sweep": test_cut_closing_sweep();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (errors == 0)
