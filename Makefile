@@ -71,7 +71,7 @@ standin-function: build/design_1176.json
 # The CI machine's core count is not known, so we size for 15 cores: the
 # flow's threads, one sign-off run's jobs and one single-threaded step.
 .PHONY: ci-checks ci-flow function hand-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount ci-formal-swap-seen-reset \
-  ci-peel-bound ci-standin
+  ci-peel-bound ci-standin ci-defect-bench
 
 CI_CORES ?= 15
 CI_JOBS = 3
@@ -86,9 +86,9 @@ ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-checks
 
 ci-checks: early check-place function ci-standin hand-mutants ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount \
-  ci-formal-swap-seen-reset ci-peel-bound
+  ci-formal-swap-seen-reset ci-peel-bound ci-defect-bench
 
-ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount ci-formal-swap-seen-reset: ci-%:
+ci-model-test ci-cases-check ci-reset-x ci-formal-wrf-row-amount ci-formal-swap-seen-reset ci-defect-bench: ci-%:
 	$(call timed,$(MAKE) --no-print-directory $*)
 
 ci-standin: build/design_1176.json
@@ -169,6 +169,34 @@ peel-bound-runs: $(PEEL_BOUND_OUT)/obj/bench
 	  done; \
 	  echo "peel-bound-runs: exit $$status"; exit $$status; }
 
+# Defect bench at 1.000 ns
+# signoff runs extra benches only in coverage and mutants, which wait on
+# frame_saturated at 1.000 ns, so defect_tb also runs here at that period.
+.PHONY: defect-bench
+DEFECT_OUT ?= build/defect_bench
+DEFECT_TESTS = clear_restart close_syncs cut_closing cut_closing_sweep
+
+$(DEFECT_OUT)/obj/defect: $(RTL_FILES) $(SRAM_MODELS) checks/seq_models.v tb/defect_tb.sv
+	mkdir -p $(DEFECT_OUT)
+	sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' checks/seq_models.v > $(DEFECT_OUT)/cells.v
+	MAKEFLAGS= verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(DEFECT_OUT)/obj --prefix Vdefect --top-module defect_tb -o defect \
+	  $(SRAM_MODELS) $(DEFECT_OUT)/cells.v $(RTL_FILES) tb/defect_tb.sv \
+	  > $(DEFECT_OUT)/build.log 2>&1 || { tail -20 $(DEFECT_OUT)/build.log; exit 1; }
+
+defect-bench: $(DEFECT_OUT)/obj/defect
+	@status=0; \
+	for test in $(DEFECT_TESTS); do \
+	  log=$(DEFECT_OUT)/$$test.log; \
+	  $(DEFECT_OUT)/obj/defect +test=$$test +period_ns=1.0 > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	    echo "PASS $$test"; \
+	  else \
+	    echo "FAIL $$test: $$(grep -m1 -E 'BENCH FAIL|%Error|%Fatal' $$log), see $$log"; status=1; \
+	  fi; \
+	done; \
+	echo "defect-bench: exit $$status"; exit $$status
+
 # Hand-placed mutants of the FRAME_SATURATED logic
 HAND_MUTANT_JOBS ?= 6
 
@@ -216,6 +244,7 @@ checks:
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
 	$(MAKE) --no-print-directory standin-function || status=1; \
 	$(MAKE) --no-print-directory peel-bound-runs || status=1; \
+	$(MAKE) --no-print-directory defect-bench || status=1; \
 	for check in own-checks scan-shift reset-x check-floorplan views-check lef-compare; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; \
 	done; \

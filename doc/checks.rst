@@ -40,7 +40,9 @@ input.
    * - floorplan
      - ``make check-floorplan`` (flow/check_floorplan.tcl)
      - macros, supply pins, straps, port buffers, and the scan chains with the
-       seven core chains within one flop of each other
+       seven core chains within one flop of each other, and utilization at
+       floorplan within the target's band (51.5 to 52.5%), also in CI on the
+       globally placed database
    * - scan shift
      - ``make scan-shift`` (checks/scan_shift.py)
      - a pattern through every chain of the final netlist comes out after the
@@ -71,6 +73,12 @@ input.
      - signoff's coverage and mutant checks with the bench at 1.176 ns,
        where every run passes, standing in for the same checks at 1.000 ns
        while the locked bench's frame_saturated run fails there
+   * - defect bench
+     - extra bench defect_tb (tb/defect_tb.sv), in coverage and mutants
+     - rpt_ready 257 cycles after a core reset with a frame sync in the clear,
+       and by C + 261 after close overruns; the closing beat of each cut
+       stream while res_ready stays low, with res_ready rising from C + 250
+       to C + 275, and RES_CUTS
    * - port skew at global route
      - the global route stage (flow/post_grt.tcl)
      - port register skew on global-route parasitics at SS, as port_skew_ps
@@ -78,8 +86,11 @@ input.
        the limit
 
 ``make views-check-bad`` and ``make lef-compare-bad`` pass only if their check
-fails on an abstract with rpt_valid moved, and ``make peel-bound-bad`` only if
-the peel checker fails a run at one cycle under its longest peel. The global
+fails on an abstract with rpt_valid moved, ``make peel-bound-bad`` only if
+the peel checker fails a run at one cycle under its longest peel, and ``make
+check-floorplan-bad`` (in CI) only if the floorplan check fails utilization
+on a copy of the floorplan filled to 52.8% (checks/overfill_floorplan.tcl).
+The defect bench fails on the RTL before its mends (commit 5dfce00). The global
 route guard was seen to fail on run H3 (74.8 ps against 40.0 ps). checks/idle_breakdown.py splits a
 power run's instance table into groups for the idle record.
 
