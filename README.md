@@ -180,14 +180,19 @@ checks: `signoff run signoff/gully_sched.toml --only lock,design,bench` at
 (`make standin-function`). `make peel-bound-bad` sees the peel loop checker
 (tb/peel_bound.sv) fail at one cycle under the longest peel, and `make
 peel-bound-runs` measures every peel of the bench runs against the
-specification's bound. The hand-placed mutants (`make hand-mutants`), the model's unit tests, the
-check of the case files, the four-state reset simulation and the two formal
-proofs take the other slots. `make formal-swap-seen-reset` proves a mutant
+specification's bound. `make defect-bench` runs the extra bench
+tb/defect_tb.sv at 1.000 ns (clears after a core reset and close overruns,
+closing beats of cut streams), since signoff runs extra benches only in
+coverage and mutants. The hand-placed mutants (`make hand-mutants`), the
+model's unit tests, the check of the case files, the four-state reset
+simulation and the two formal proofs take the other slots. `make formal-swap-seen-reset` proves a mutant
 copy of rtl/demand_acc.sv equal to the unchanged module at every output, and
 with FORMAL_MUTANT=flag_reset_1 it must fail. On the globally placed database
 CI then runs `signoff run --early`, which fails on an unconstrained endpoint
 or a constraint that matches nothing, and the floorplan check without its
-macro keep-outs, which cells leave only in legalization. CI is sized for 15
+macro keep-outs, which cells leave only in legalization. The floorplan check
+holds utilization at floorplan to the target's band (51.5 to 52.5%), and
+`make check-floorplan-bad` sees it fail on a copy filled to 52.8%. CI is sized for 15
 cores: the flow's 8 threads, 6 sign-off jobs and one single-threaded step
 (CI_CORES, FLOW_THREADS). .ci/run installs what is missing and calls
 `make ci FLOW_THREADS=8`.
