@@ -20,6 +20,14 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 11.5
 
+# Synthesis takes total_bits for a state machine, since every value it
+# loads is a constant, and recodes it one-hot in 27 registers
+# (u_wrf_stuff.total_bits[0] to [26] in the netlist), so its five RTL bits
+# have no partner of the same meaning.
+[[retimed]]
+registers = ["u_wrf_stuff.total_bits*"]
+reason = "yosys fsm recodes total_bits (the normalize step's bit count) one-hot in 27 registers"
+
 # The committed hand-off views are this release's
 [[rebuilt]]
 committed = "views/gully_sched.lef"
