@@ -62,10 +62,10 @@ one corner, the flow's parasitics).
      - H5 (c3a3098)
    * - cells at synthesis
      - 88,509
-     - 89,158 (14,786 um2)
+     - 89,137 (14,786 um2)
    * - utilization at floorplan
      - 51.8%
-     - 51.7%
+     - 52.0%
    * - setup after the tree and its repair (flow)
      - +1.25 ps
      - +0.29 ps
@@ -95,3 +95,73 @@ The post-route ECO began at setup +11.1 ps and hold -3.4 ps. It added 4 hold
 buffers and gave 4,857 SLVT cells with more than 50 ps of setup slack their
 LVT twin, 163 of which went back on paths under 10 ps. It then routed every
 net again.
+
+Sign-off
+========
+
+The first sign-off run on H5 (``make checks`` in the same worktree, after the
+views of this database were committed in 4650131) passed 24 checks, with
+every timing, clock, electrical, placement, routing, power grid, DRC and LVS
+check among them. Setup at SS is +9.5 ps in func mode, hold at FF +1.6 ps,
+and the core_clk port registers lie within 31.4 ps of their mean arrival of
+460.5 ps at SS (release 2.0: 55.6 ps about 515.8 ps). It failed three
+checks:
+
+* gatesim: the locked bench's frame_saturated run fails on both netlists
+  exactly as on the RTL. Those two items joined the pending list with the
+  bench row's cause.
+* rtl: 454 of 11,897 registers' next states differed from the RTL, all in
+  u_wrf_stuff behind total_bits, while all 278 outputs were proved equal.
+  Yosys's fsm pass takes total_bits for a state machine, since it only ever
+  loads constants, and recodes it one-hot in 27 registers named
+  total_bits[0] to [26], so the RTL's five bits meet netlist registers of
+  another meaning. total_bits is now listed under [[retimed]].
+* record: eight figures moved from release 2.0's recorded run, among them
+  the period itself (1.176 to 1.000 ns) and cell power (8.722 to 10.621 mW).
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   FAIL  gatesim      22 of 24 items passed
+   FAIL  rtl          5 of 6 items passed
+   FAIL  record       11 of 19 items passed
+   SIGNOFF FAIL gully_sched (not signed off): 24 passed; failed: gatesim, rtl, record;
+     open: bench, coverage, mutants; not applicable: frozen, antenna, levels, faults
+
+The second run (``signoff run signoff/gully_sched.toml --record`` on the
+same build, in a worktree held at 303e17f, with total_bits under
+[[retimed]] and the gate-level frame_saturated items pending) wrote H5's
+figures to runs/signoff.csv and ended with rtl alone failing
+(runs/h5_report_excerpt.txt):
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 449 of 11892 registers' next states differ from the RTL:
+         u_wrf_stuff.column_factor[10][0], ... and 444 more
+   SIGNOFF FAIL gully_sched (not signed off): 24 passed; failed: rtl;
+     open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+
+With total_bits listed, its five bits have no partner and no longer fail.
+The 330 column factor bits (those at indices 1 to 15) and the 44 operand bits
+of multiplier lanes 1 and 3 (multiply_b[22] to [43] and [66] to [87]) still
+differ, and the check notes that no listed register reaches the operand
+bits, so they must be proved. The cause was not found in this run. All 278
+outputs are proved equal to the RTL, equiv proves the final netlist equal to
+the synthesized one, and gatesim passes every bench run on both netlists but
+frame_saturated. Release 2.0 passed the same check with the same total_bits
+code.
+
+Idle power
+==========
+
+The idle check (checks/idle_power.py) reads 1.387 mW in the idle window
+against 10.621 mW on the workload, 13.06%. That is under the specification's
+15% but over release 3.0's goals of 12% and 1.25 mW, so the check fails. By
+checks/idle_breakdown.py, the clock buffers ahead of the gates take 0.776 mW
+(166 cells) against 0.395 mW (128) in release 2.0. The period alone would
+give about 0.46 mW. The rest comes with the fixed BUFx12 feeds to the port
+gates, the large gates and the free trunk's port registers, which hold the
+port skew by construction (post_cts.tcl). A smaller feed buffer, or feeds
+only where the skew needs them, would have to be judged on another layout,
+which was not run.

@@ -691,6 +691,16 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      -
      - 14,718 at synthesis
      - h1_trial.rst
+   * - H5
+     - c3a3098
+     - sign-off of the mended RTL (demand-set clear, closing beats, fill_read): routed and through the post-route ECO, 0 markers; sign-off timing met in both modes at SS, TT and FF (setup +9.5 ps at SS, hold +1.6 ps at FF), port skew 31.4 ps
+     - +9.5
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0 judged
+     - 14,786 at synthesis; 12,296 of standard cells in the final database (sign-off)
+     - h5_mends.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

@@ -8,103 +8,82 @@ permutations are played to the optical driver in the next frame, and the
 leftover demand is streamed to the electrical packet scheduler. Configuration
 and status registers sit on the chip's register ring. The block is one flat
 level on ASAP7 with the metal stack cut to M1 to M7, with 21 SRAM macros.
-Release 2.0 is built for 850 MHz; the main branch carries release 3.0, its
-1 GHz speed grade.
+Release 2.0 is built for 850 MHz. The main branch builds the 1 GHz speed
+grade, which is not yet released.
 
 ## Status
 
-Release 3.0, the 1 GHz speed grade, is in progress on the main branch: the
-constraints, design.json and synthesis carry core_clk at 1.000 ns, and the
-block is not yet routed or signed off at that period. Until it is, release
-2.0 is the signed-off part. Run record H1 to H4 (runs/h1_trial.rst) has the
-trial and the changes so far. H4, the first candidate, routed with 0
-markers and 22.5 ps of port register skew on global-route parasitics. Its
-routed setup at SS before the post-route ECO is -18.8 ps, on 14 filling
-multiplier operands behind one select register (frz_re), and it is not
+Release 2.0 (views from 02a9524, record in ca5d6aa, from which it is
+rebuilt) is the signed-off release. Release run F17 (`make signoff
+FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a clone held at 02a9524, from an
+empty build folder) ended with SIGNOFF PASS and every own check passing, and
+F18 (`signoff run --release` on F17's build) passed. Release 1.2 (262bd00)
+and the releases before it are in the release notes (gully_sched releases,
+under doc/), with their runs, figures and rebuild commands.
+
+The main branch carries core_clk at 1.000 ns and three mends, laid out
+together in H5 (run record runs/h5_mends.rst):
+
+* A clear request for a demand set that is already being cleared leaves the
+  clear running, so rpt_ready rises 257 cycles after a core reset even when a
+  frame sync falls in the clear, and by C + 261 after close overruns.
+* Every cut residual stream gets its own closing beat, in order, and one cut
+  before its first beat carries both res_first and res_last.
+* The CI floorplan check holds utilization at floorplan to the target's band
+  (51.5 to 52.5%).
+
+The extra bench tb/defect_tb.sv fails on the RTL before the mends (5dfce00)
+and passes after them. H5 is `make eco FLOW_THREADS=8` in a worktree held at
+c3a3098, from synthesis on. Its views are committed (4650131). The sign-off
+run on it with --record, from the commit that lists total_bits as retimed,
+ended with SIGNOFF FAIL: 24 checks passed, among them every timing, clock,
+electrical, physical, DRC and LVS check and equivalence with the synthesized
+netlist; bench, coverage, mutants and gatesim are open on the pending list;
+rtl failed (runs/h5_report_excerpt.txt, and Closed and open below). H5 is not
 signed off.
 
-| Figure at 1.000 ns, SS, after the clock tree | Release 2.0's design (H1) | Latest (H2, H3) |
-|---|---|---|
-| Setup WNS / failing endpoints | -104.7 ps / 290 | +0.03 ps / 0 (H2); -0.17 ps / 1 (H3) |
-| Port register skew (limit 50.0 ps) | 39.6 ps | 38.7 ps after the tree; 74.8 ps on global-route parasitics (H3) |
-| SLVT share | 8.94% | 6.55% (H3) |
-| Peel iteration (bound 19 at 8 lanes) | 18 cycles | 18 cycles |
-| Frame decomposition (bench) | 1,847 cycles | 1,847 cycles |
-| Utilization at floorplan (51.5 to 52.5%) | 51.8% | 51.8% after the lanes' area cut (H2 read 53.6%) |
+![Routed block, H5](runs/h5_layout.png)
 
-The locked bench fails one run at 1.000 ns, frame_saturated, on release
-2.0's RTL as on release 3.0's: its core reset sweep plans a reset in core
-cycles, and its own ring traffic, timed in ns, takes 121 cycles more at
-1 GHz than at 850 MHz, so the saturated frame drains 110 cycles after the
-planned reset. The run stands in signoff/pending, with coverage and
-mutants, which signoff judges only when every run passes. Both are judged
-instead with the bench at 1.176 ns (signoff/gully_sched_1176.toml, `make
-standin-function`), since the RTL's cycle behaviour does not depend on the
-period.
-
-Release 2.0 (views from 02a9524, record in ca5d6aa, from which it is
-rebuilt) is the signed-off release. It is the idle power
-respin of release 1.2: the same function on the same outline, pins, pin
-order and pin layers, so that the chip can take it in place of release 1.2.
-Release run F17 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a
-clone held at 02a9524, from an empty build folder) ended with SIGNOFF PASS
-and every own check passing, and F18 (`signoff run --release` on F17's
-build) passed. Release 1.2 (262bd00) and the releases before it are in the
-release notes (gully_sched releases, under doc/), with their runs, figures
-and rebuild commands.
-
-Idle power was mostly clock power on release 1.2's free core_clk trunk
-(0.727 of 1.423 mW). Release 2.0 gates the play-out products, the scan
-addresses and the report registers through synthesis, builds the tree's
-latency chains from BUFx4 without dummy loads, splits the free register
-tree's leaf nets behind leaf buffers of their own, upsizes clock buffers
-for clock-pin slew after the route, and gives SLVT cells with setup slack
-their LVT twin. The idle window draws 0.801 mW against 8.722 mW on the
-workload (9.18%, against 14.20% in release 1.2). Run record I2 has the
-breakdown of both releases and the runs that led there.
-
-![Routed block of release 2.0](runs/r20_layout.png)
-
-The picture is F17's routed database, drawn by `make picture`. Cells are
+The picture is H5's routed database, drawn by `make picture`. Cells are
 coloured by the unit in their name. The four demand macros stand at the west
 edge, the two columns of eight work banks in the middle and the schedule
 store in the north-east corner.
 
 ## Targets and results
 
-Release 2.0's figures are from F17 and release 1.2's from F15, except where
-F16 or F18 is named. Both are recorded in runs/signoff.csv (release 1.2's
-in its release commit). "as 1.0" gives release 1.0's figure in the release
-notes.
+Release 2.0's figures are from F17 at 850 MHz, except where F18 is named,
+and the main branch's from H5 at 1.000 ns. Both are recorded in
+runs/signoff.csv (release 2.0's in ca5d6aa). Release 1.2's figures are in
+the release notes.
 
-| Target | Limit | Release 1.2 (F15) | Release 2.0 (F17) |
+| Target | Limit | Release 2.0 (F17) | Main at 1.000 ns (H5) |
 |---|---|---|---|
-| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +14.3 / +251.2 / +321.7 ps | +8.4 / +270.1 / +338.0 ps |
-| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +977.7 / +1,042.6 / +1,080.8 ps | +1,013.1 / +1,064.4 / +1,094.2 ps |
-| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +32.4 / +19.6 / +9.7 ps | +18.8 / +15.9 / +5.8 ps |
-| Port register skew, core_clk | 5% of the period (58.8 ps) | 41.6 ps at SS | 55.6 ps at SS |
-| Clock slew at TT | 60 ps | 51.7 ps | 53.6 ps |
-| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over | 0 pins over, worst 273 ps and 14.7 fF |
-| Port buffers | every port | every buffer within 4.72 um of its pin | every buffer within 4.88 um of its pin |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +8.4 / +270.1 / +338.0 ps | +9.5 / +128.3 / +185.5 ps |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +1,013.1 / +1,064.4 / +1,094.2 ps | +828.5 / +882.6 / +913.6 ps |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +18.8 / +15.9 / +5.8 ps | +22.7 / +9.8 / +1.6 ps |
+| Port register skew, core_clk | 5% of the period | 55.6 ps at SS (limit 58.8) | 31.4 ps at SS (limit 50.0), mean arrival 460.5 ps against 515.8 |
+| Clock slew at TT | 60 ps | 53.6 ps | 52.4 ps |
+| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 273 ps and 14.7 fF | 0 pins over, worst 266 ps and 15.2 fF |
+| Port buffers | every port | every buffer within 4.88 um of its pin | every buffer within 4.56 um of its pin |
 | Router markers | 0 | 0 | 0 |
-| DRC (kit deck) | no class beyond a stock block's | 0 judged | 0 judged (deck ran, 258 rules) |
+| DRC (kit deck) | no class beyond a stock block's | 0 judged (deck ran, 258 rules) | 0 judged (deck ran, 258 rules) |
 | LVS | clean | clean | clean |
-| Static IR drop | 3% per rail | VSS 1.33% (9.3 mV) | VDD 1.31% (9.1 mV), VSS 1.32% (9.3 mV) |
-| Idle power | at most 15% of the workload's cell power | 14.20% (1.423 against 10.024 mW) | 9.18% (0.801 against 8.722 mW); release goals 10% and 0.95 mW met |
-| Power on the workload |  | 73.8 mW (estimate) | 72.5 mW (estimate); 8.72 mW of standard cells, goal at most 10.02 mW met |
+| Static IR drop | 3% per rail | VDD 1.31% (9.1 mV), VSS 1.32% (9.3 mV) | VDD 1.33% (9.3 mV), VSS 1.35% (9.4 mV) |
+| Idle power | at most 15% of the workload's cell power | 9.18% (0.801 against 8.722 mW); goals 10% and 0.95 mW met | 13.06% (1.387 against 10.621 mW); goals 12% and 1.25 mW missed |
+| Power on the workload |  | 72.5 mW (estimate); 8.72 mW of standard cells, goal at most 10.02 mW met | 75.3 mW (estimate); 10.62 mW of standard cells, goal at most 11.5 mW met |
 | Frame decomposition | at most 4,000 cycles | 1,847 cycles | 1,847 cycles |
-| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 |
-| Equivalence, RTL, crossings, structure | pass | pass (equiv against release 1.1's files.synth) | pass (equiv 11,395 of 11,395 registers) |
-| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | as 1.1 | 89,407 at synthesis; 81,747 in the final database, buffers and ties aside |
-| Utilization at floorplan | 52% (51.5 to 52.5) | as 1.0 | 51.8% (utilization_pct) |
-| Outline | 1.4:1, die_area_um2 at most 32,400 | as 1.0 (frozen check) | as release 1.2 (lef_compare: SIZE and 386 pins equal) |
-| SLVT share | at most 35% of cells | 10.32% | 2.48% |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 | 11 of 12 (frame_saturated open); with the bench at 1.176 ns 100%, 28 of 30 and 19 of 20; 22 of 24 |
+| Equivalence, RTL, crossings, structure | pass | pass (equiv 11,395 of 11,395 registers) | equiv 11,745 of 11,745 registers, crossings and structure pass; rtl fails (449 registers in u_wrf_stuff, outputs proved equal) |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,407 at synthesis; 81,747 in the final database, buffers and ties aside | 89,137 at synthesis; 80,399 in the final database, buffers and ties aside |
+| Utilization at floorplan | 52% (51.5 to 52.5) | 51.8% (utilization_pct) | 52.0% (utilization_pct) |
+| Outline | 1.4:1, at most 32,400 um2 | as release 1.2 (lef_compare: SIZE and 386 pins equal) | as release 2.0 (the LEF is byte for byte release 2.0's) |
+| SLVT share | at most 35% of cells | 2.48% | 0.54% |
 | Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.23%, 16.90%, 17.04% | 7.23%, 16.90%, 17.04% |
 | Layers | nothing on M8, M9 or their vias | 0 shapes | 0 shapes |
-| Scan chains | a shift through all 8 | 8 of 8 chains (six of 1,564 and one of 1,563 core flops, 419 ring flops); balance rule met | 8 of 8 chains (one of 1,563 and six of 1,564 core flops, 419 ring flops); balance rule met |
+| Scan chains | a shift through all 8 | one of 1,563 and six of 1,564 core flops, 419 ring flops; balance rule met | one of 1,613 and six of 1,614 core flops, 419 ring flops; balance rule met |
 | Reset X | no control output X after reset | 11 outputs known | 11 outputs known |
-| Hand-off views | LEF and Liberty agree with the block | LEF equal to 1.1's; setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.53 ps at SS and FF | LEF equal to release 1.2's in SIZE and every PIN section (lef_compare); setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.56 ps at SS and FF; the Liberty arcs moved with the insertion delay (integration notes) |
-| Release bars | nothing open | SIGNOFF PASS, 31 passed; mutants 28 of 30 and 20 of 20 by the own bench alone; record 18 of 18 (F16) | SIGNOFF PASS, 30 passed (no frozen check); mutants 28 of 30 and 20 of 20 by the own bench alone; record 19 of 19 (F18) |
+| Hand-off views | LEF and Liberty agree with the block | setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.56 ps at SS and FF | setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.56 ps at SS and FF |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed; record 19 of 19 (F18) | not run; SIGNOFF FAIL on rtl, 24 passed |
 
 The cell count is the largest miss against the estimate. The design
 synthesizes to about 90,000 cells, 40% of them in the filling unit (S1 and
@@ -113,29 +92,42 @@ S2), against 44,000 in the plan. The locked limits plan 100,000 cells.
 ## Closed and open
 
 signoff/pending holds the frame_saturated run of the locked bench at
-1.000 ns, and the coverage and mutant checks that need it (Status above).
-Release 3.0 is not routed yet: its port register skew after global
-routing (the free trunk's port registers), its routed timing, hold at FF,
-power and the release run are open. Seen and left:
+1.000 ns, on the RTL and on both netlists, and the coverage and mutant
+checks that need every run to pass. Its core reset sweep plans a reset in
+core cycles, and its own ring traffic, timed in ns, takes 121 cycles more at
+1 GHz than at 850 MHz, so the saturated frame drains 110 cycles after the
+planned reset. The design's part is the same at both periods. Coverage and
+mutants are judged instead with the bench at 1.176 ns
+(signoff/gully_sched_1176.toml, `make standin-function`), since the RTL's
+cycle behaviour does not depend on the period. Seen and left:
 
+* The rtl check on H5 finds 449 of 11,892 registers whose next states differ
+  from the RTL, all in u_wrf_stuff: 330 column factor bits and the 44
+  multiplier operand bits of lanes 1 and 3, while all 278 outputs are proved
+  equal to the RTL and the final netlist is proved equal to the synthesized
+  one. Yosys's fsm pass recodes total_bits one-hot in 27 registers, and
+  listing it as retimed took it and its 5 bits out of the failures but left
+  the rest. The cause was not found; gatesim passes every bench run on both
+  netlists but frame_saturated.
+
+* Idle power on H5 is 13.06% and 1.387 mW, over the speed grade's goals of
+  12% and 1.25 mW (under the specification's 15%). The clock buffers ahead of
+  the gates draw 0.776 mW against 0.395 mW in release 2.0, the period's share
+  and the fixed BUFx12 feeds that hold the port skew (run record H5).
+* Hold at FF is +1.6 ps, on frm_sync to frame_start.
+* The layout has no ECO script or patch of its own: H5 is a full run, and the
+  post-route ECO is the flow's stage (flow/eco.mk). The metal-only and
+  functional ECOs of releases 1.1 and 1.2 run at their release commits
+  (db778f2 and 262bd00), as the release notes give.
 * The flag compare of the peel lanes (word below w + T) is never tested at
   its edge, because no bench run leaves a residual exactly equal to T: a
   limit of w + T + 1 passes the bench and the lane assertions.
-* frm_sync had 5.6 ps of setup after the tree in H3, against 53.2 ps in H2,
-  and the cause was not traced.
 * The hand-placed mutants run with the bench at 1.176 ns, like coverage and
   mutants, for the same reason.
-* A feed of one free-trunk port register (u_peel_ctrl.scan_valid) stays
-  outside its 3 ps tolerance, at +2.6 ps against the mean, because one cell
-  of delay moves it by about 9 ps.
-
-* The core_clk insertion delay at SS grew from 440.5 ps (F15) to 515.8 ps
-  (F17). The integration notes give the Liberty arcs that move with it.
-* The latest port register on core_clk, on u_playout's gated branch, is
-  3.2 ps inside the port skew limit at SS. On W6, with other leaf buffers
-  on the free register tree, the router gave that branch's nets about
-  twice the wire and the skew read 95.6 ps. The cause was not found, and a
-  change to the tree needs a routed run to judge it (run record I2).
+* After the tree, the feed of u_stream_gate.u_icg (48 port registers) stays
+  49.8 ps ahead of its target, because it has no delay cell left to take
+  out. Its registers are the earliest port registers at sign-off
+  (u_res_stream.read_pointer[0], 31.4 ps before the mean at SS).
 * Two mutants survive a release's mutant draw, which counts the design's own
   bench alone. The filling gate's enable held open only clocks the idle
   filling unit, and only the extra bench's clock probes (tb/clock_watch.sv)
