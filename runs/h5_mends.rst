@@ -146,11 +146,32 @@ With total_bits listed, its five bits have no partner and no longer fail.
 The 330 column factor bits (those at indices 1 to 15) and the 44 operand bits
 of multiplier lanes 1 and 3 (multiply_b[22] to [43] and [66] to [87]) still
 differ, and the check notes that no listed register reaches the operand
-bits, so they must be proved. The cause was not found in this run. All 278
-outputs are proved equal to the RTL, equiv proves the final netlist equal to
-the synthesized one, and gatesim passes every bench run on both netlists but
-frame_saturated. Release 2.0 passed the same check with the same total_bits
-code.
+bits, so they must be proved. The failing set points at synthesis: the
+filling reads an even and an odd column factor in one cycle, and yosys's
+memory_share widens column_factor to 16 words of 44 bits. The netlist's
+column_factor[k] then holds the RTL's entries 2k (bits 0 to 21) and 2k + 1
+(bits 22 to 43), as its register names show (indices 0 to 15, bits 0 to
+43). Paired by name, entries 1 to 15 meet registers of another meaning,
+entry 0 alone agrees, and the odd lanes, which read odd entries, follow.
+Yosys widens release 2.0's wrf_stuff the same way when it is synthesized
+alone, and release 2.0 passed the rtl check (F17), so what differs between
+the two runs was not found.
+
+Listed under [[retimed]] as well, column_factor stopped the rtl check
+(``--only rtl``) with an error:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 337 s
+         error run: nothing behind [[retimed]] changed in the random cycles
+         (u_wrf_stuff.divisor[0], u_wrf_stuff.divisor[10], u_wrf_stuff.divisor[11] and 28 more)
+
+since the check's random cycles reach no filling, and the listing was
+dropped. All 278 outputs are proved equal to the RTL, equiv proves the final
+netlist equal to the synthesized one, and gatesim passes every bench run on
+both netlists but frame_saturated. Keeping column_factor out of the memory
+passes (as registers, for instance with a mem2reg attribute) needs a new
+synthesis and layout, which was not run.
 
 Idle power
 ==========

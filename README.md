@@ -105,10 +105,16 @@ cycle behaviour does not depend on the period. Seen and left:
   from the RTL, all in u_wrf_stuff: 330 column factor bits and the 44
   multiplier operand bits of lanes 1 and 3, while all 278 outputs are proved
   equal to the RTL and the final netlist is proved equal to the synthesized
-  one. Yosys's fsm pass recodes total_bits one-hot in 27 registers, and
-  listing it as retimed took it and its 5 bits out of the failures but left
-  the rest. The cause was not found; gatesim passes every bench run on both
-  netlists but frame_saturated.
+  one. The filling reads an even and an odd column factor in one cycle, so
+  yosys's memory_share widens column_factor to 16 words of 44 bits: the
+  netlist's column_factor[k] holds the RTL's entries 2k and 2k + 1, and the
+  check pairs registers of one name and another meaning. Release 2.0 passed
+  the same check, and what differs was not found. Listed as retimed,
+  column_factor stopped the check with an error, since its random cycles
+  reach no filling. Keeping column_factor out of the memory passes needs a
+  new synthesis and layout, which was not run. (Yosys also recodes total_bits
+  one-hot in 27 registers; that one is listed as retimed.) gatesim passes
+  every bench run on both netlists but frame_saturated.
 
 * Idle power on H5 is 13.06% and 1.387 mW, over the speed grade's goals of
   12% and 1.25 mW (under the specification's 15%). The clock buffers ahead of
