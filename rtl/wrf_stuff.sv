@@ -63,7 +63,10 @@ module wrf_stuff (
   logic signed [21:0] row_state [32];
   logic [20:0]        column_state [32];
   logic [20:0]        row_slack [32];
-  logic [21:0]        column_factor [32];
+  // The column factors are read in even and odd pairs. As an unpacked array
+  // synthesis merges each pair into one 44-bit word of a 16-word memory, so
+  // they are a packed array: 32 registers of 22 bits, as written here.
+  logic [31:0][21:0]  column_factor;
 
   // Total slack and reciprocal
   logic [25:0] row_total;
