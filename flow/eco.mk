@@ -6,16 +6,18 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/gully_sched/$(ECO_VARIANT)
 
 # Margins below the slow corner's slew and capacitance limits (percent) and
-# above zero hold slack at the fast corner (ps). Hold endpoints come from a
-# session that times them as sign-off does (flow/eco_hold_targets.tcl),
-# and each gets one BUFx2 at the slowest threshold for every 10 ps it lacks
-# (11.2 ps each at FF on R3's scan port paths).
+# above zero hold slack at the slow and the fast corner (ps). Hold endpoints
+# come from one session for each corner that times them as sign-off does
+# (flow/eco_hold_targets.tcl), and each gets one BUFx2 at the slowest
+# threshold for every 10 ps it lacks at its worse corner (11.2 ps each at FF
+# on R3's scan port paths).
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
 ECO_HOLD_MARGIN = 5
 ECO_HOLD_STEP = 10
 ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
-ECO_HOLD_TARGETS = $(abspath $(ECO_RESULTS))/6_0_eco_hold.txt
+ECO_HOLD_CORNERS = SLOW FAST
+ECO_HOLD_TARGETS = $(foreach corner,$(ECO_HOLD_CORNERS),$(abspath $(ECO_RESULTS))/6_0_eco_hold_$(corner).txt)
 
 # Clock-pin slew at the typical corner, where sign-off judges it against
 # 60 ps: a clock buffer with a register clock pin over ECO_CLOCK_SLEW (ps)
@@ -46,12 +48,12 @@ ECO_ROUTE_ITERATIONS = 64
 
 ECO_ENV = ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_TARGETS=$(ECO_HOLD_TARGETS) \
+  ECO_HOLD_STEP=$(ECO_HOLD_STEP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_TARGETS='$(ECO_HOLD_TARGETS)' \
   ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   ECO_VT_SLACK=$(ECO_VT_SLACK) ECO_VT_FLOOR=$(ECO_VT_FLOOR) FLOW_DIR=$(CURDIR)/flow \
   ECO_CLOCK_RESIZE=$(ECO_CLOCK_RESIZE)
 ECO_HOLD_ENV = ECO_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
-  ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TARGETS=$(ECO_HOLD_TARGETS) \
+  ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_CLOCK_RESIZE=$(ECO_CLOCK_RESIZE)
 ECO_CLOCK_ENV = ECO_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
   ECO_SDC=$(abspath constraints/gully_sched.sdc) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
@@ -77,8 +79,9 @@ eco: gds
 	    mkdir -p $(ECO_RESULTS) && \
 	    $(ECO_CLOCK_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_clock run && \
-	    $(ECO_HOLD_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_hold_targets.tcl \
-	      RUN_LOG_NAME_STEM=6_0_eco_hold run && \
+	    $(foreach corner,$(ECO_HOLD_CORNERS),$(ECO_HOLD_ENV) ECO_CORNER=$(corner) \
+	      ECO_TARGETS=$(abspath $(ECO_RESULTS))/6_0_eco_hold_$(corner).txt $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_hold_targets.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_$(corner) run && ) \
 	    { $(call eco_run,6_0_eco) || \
 	      { test -f $(ECO_RETRY) && $(call eco_run,6_0_eco_2); } || \
 	      { test -f $(ECO_RETRY) && $(call eco_run,6_0_eco_3); }; } && \

@@ -150,18 +150,28 @@ puts "eco: [llength $buffered] ports buffered: $buffered"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin 0
 
-# Hold endpoints as sign-off times them (flow/eco_hold_targets.tcl)
-# This session has both corners loaded, which moves the ports' reference
-# register, so repair_timing -hold here would work from the wrong slacks.
-# Each listed endpoint gets a chain of hold buffers ahead of its pin, one
-# for every ECO_HOLD_STEP ps that it lacks of the margin.
-set channel [open $::env(ECO_HOLD_TARGETS)]
-set targets [split [string trim [read $channel]] \n]
-close $channel
+# Hold endpoints as sign-off times them (flow/eco_hold_targets.tcl, one
+# list for each corner). This session has both corners loaded, which moves
+# the ports' reference register, so repair_timing -hold here would work from
+# the wrong slacks. Each listed endpoint gets a chain of hold buffers ahead
+# of its pin, one for every ECO_HOLD_STEP ps that it lacks of the margin at
+# its worse corner.
+set worst_hold [dict create]
+foreach file $::env(ECO_HOLD_TARGETS) {
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line pin_name slack
+    if {![dict exists $worst_hold $pin_name] || $slack < [dict get $worst_hold $pin_name]} {
+      dict set worst_hold $pin_name $slack
+    }
+  }
+  close $channel
+}
+set targets [dict keys $worst_hold]
 set hold_buffers 0
-foreach line $targets {
-  if {$line eq ""} continue
-  lassign $line pin_name slack
+foreach pin_name $targets {
+  set slack [dict get $worst_hold $pin_name]
   set pin [get_pins $pin_name]
   set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $::env(ECO_HOLD_STEP)))}]
   for {set i 0} {$i < $count} {incr i} {
