@@ -10,8 +10,9 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-# The final database is the post-route ECO's (flow/eco.mk)
-FINAL_RESULTS = $(ECO_RESULTS)
+# The final database is the route fix's, after the post-route ECO
+# (flow/eco.mk)
+FINAL_RESULTS = $(FIX_RESULTS)
 VIEWS_RESULTS = $(FINAL_RESULTS)
 include flow/views.mk
 
@@ -233,7 +234,7 @@ FINAL_CHECKS = CHECK_CTS_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RES
 .PHONY: checks
 
 signoff:
-	$(MAKE) --no-print-directory -j1 eco
+	$(MAKE) --no-print-directory -j1 fix
 	$(MAKE) --no-print-directory checks
 
 checks:

@@ -150,3 +150,4 @@ power-sources: floorplan
 
 # Post-route ECO on the routed database (make eco), outside make signoff
 include flow/eco.mk
+include flow/route_fix.mk

@@ -5,12 +5,12 @@ design = "design.json"
 # -D odb=... judges another database, such as the clock tree's, with
 # --only power
 [vars]
-odb = "build/flow/results/asap7/gully_sched/eco/6_final.odb"
+odb = "build/flow/results/asap7/gully_sched/fix/6_final.odb"
 
 [files]
 synth = "build/flow/results/asap7/gully_sched/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/flow/results/asap7/gully_sched/eco/6_final.gds"
+gds = "build/flow/results/asap7/gully_sched/fix/6_final.gds"
 
 # Standard-cell power of the workload at 1 GHz: release 2.0's 8.722 mW
 # scaled to the clock is 10.26 mW, and the rest is the leakage that SLVT
