@@ -34,6 +34,25 @@ if {$names eq {}} {
   error "route_fix: $::env(FIX_NETS) lists no net"
 }
 
+# The router can stop with DRT-1231 on a pin of a net that keeps its wires
+# (seen on H7: the scan enable of a peel lane's flop). The stage then lists
+# that pin's net here and runs again, up to two more times, routing it again
+# with the others.
+set access_file $::env(RESULTS_DIR)/6_0_route_fix_access.txt
+set retry_file $::env(RESULTS_DIR)/6_0_route_fix.retry
+file delete $retry_file
+set access_nets {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_nets [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+}
+foreach name $access_nets {
+  if {$name ni $names} {
+    lappend names $name
+  }
+}
+
 global_route -start_incremental
 set fixed [dict create]
 foreach name $names {
@@ -63,9 +82,33 @@ foreach net [$block getNets] {
   }
 }
 set drc_report $::env(REPORTS_DIR)/6_0_route_fix_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(FIX_ROUTE_ITERATIONS) -verbose 1
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(FIX_ROUTE_ITERATIONS) -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
+}
+if {$failed} {
+  set access {}
+  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend access [[$iterm getNet] getName]
+    }
+  }
+  set access [lsort -unique $access]
+  if {$access eq {} || [llength [lsort -unique [concat $access_nets $access]]] == [llength $access_nets]} {
+    error "route_fix: detailed routing failed: $message"
+  }
+  set channel [open $access_file a]
+  puts $channel [join $access \n]
+  close $channel
+  set channel [open $retry_file w]
+  puts $channel [join $access \n]
+  close $channel
+  error "route_fix: [llength $access] nets without pin access ([join $access]), listed in $access_file for the next run"
 }
 set markers [drt::detailed_route_num_drvs]
 foreach name [dict keys $fixed] {
