@@ -12,9 +12,12 @@ and the function in the gully_sched specification.
 The figures below are release 1.0's, from release run F8, except where
 another run is named. Releases 1.1, 1.2 and 2.0 keep its outline, pins,
 views of the ports and power grid. Release 2.0, the idle power respin, is
-the signed-off release whose views are committed, and the section Release
-2.0 below gives what changes for the chip, from its release run F17.
-Figures name the run that gave them.
+the signed-off release, and the section Release 2.0 below gives what
+changes for the chip, from its release run F17; its views are those of
+commit 02a9524. The views committed under views/ now are the main branch's,
+release 3.0 at core_clk 1.000 ns (run H8), which is not signed off, and the
+section The 1 GHz views gives what changes against release 2.0. Figures
+name the run that gave them.
 
 Views
 =====
@@ -511,3 +514,51 @@ The scan chains are stitched again by the flow. On F17 chains 0 to 6 hold
 419 (the floorplan check). Synthesis adds 27 clock gates where release 1.2
 had 23, 21 on ``core_clk`` and 6 on ``ring_clk``, and like the others they
 are open in scan test.
+
+The 1 GHz views
+===============
+
+The main branch builds release 3.0, release 2.0's function at core_clk
+1.000 ns, with the mends in the gully_sched specification. Its views come
+from run H8 and are not signed off (see the README's Status). The outline,
+pins, pin order and pin layers stay release 2.0's: H8's LEF abstract is byte
+for byte release 2.0's. The external port budgets keep their values in
+ps (the gully_sched interface document), so the chip's side of each port
+path is unchanged and the block's side is 176 ps shorter.
+
+The tree is shallower. The mean ``core_clk`` arrival at the port registers
+is 459.6 ps at SS against 515.8 ps in release 2.0, and 328.9 and 255.3 ps at
+TT and FF (the clocks check of H8); ``ring_clk``'s is
+224.4 ps at SS. Hold at FF inside the block is +4.0 ps at worst, on
+``scan_in[3]``, and the chip should check that input's path in its flat
+timing. The table compares H8's committed models with
+release 2.0's, at the smallest load and slew (runs/lib_arcs.py):
+
+.. list-table:: Liberty arcs of the 1 GHz views (H8) against release 2.0
+   :header-rows: 1
+
+   * - Arc
+     - Arcs
+     - Median change, SS
+     - Largest change, SS
+     - Median change, FF
+   * - clock to output (``cfg_*``, ``res_*``, ``rpt_ready``, ``ring_out_*``)
+     - 286
+     - -114 ps (earlier)
+     - -249 ps (``cfg_perm[82]``)
+     - -52 ps
+   * - hold at the inputs
+     - 92
+     - -2 ps
+     - -100 ps (``rpt_count[5]``)
+     - -3 ps
+   * - setup at the inputs
+     - 94
+     - +0 ps
+     - +98 ps (``rpt_src[4]``, less time)
+     - +3 ps
+
+The scan chains of H8 hold 1,613 and six times 1,614 core flops (chains 0
+to 6) and 419 ring flops (chain 7), by the floorplan check. Against flat
+timing, H8's models agree within 0.002 ps in setup and hold at every input
+and within 0.51 ps in clock-to-output at SS and FF (the view check of H8).

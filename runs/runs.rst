@@ -701,6 +701,36 @@ hook's repair, where the hold repair leaves 15 ps of margin.
      - 0 judged
      - 14,786 at synthesis; 12,296 of standard cells in the final database (sign-off)
      - h5_mends.rst
+   * - H6
+     - e9daea5
+     - column factors as registers, from an empty build: routed and through the post-route ECO, 0 markers; sign-off passed rtl and missed hold at SS by 1.3 ps on scan_in[2] to u_demand_acc.frame_flag
+     - +11.8
+     - 0
+     - -1.3 (SS, sign-off)
+     - 0
+     - 0 judged
+     - 14,695 at synthesis; 12,077 of standard cells in the final database (sign-off)
+     - h6_column_factor.rst
+   * - H7
+     - b121051
+     - post-route ECO again on H6's route, hold endpoints at SS and FF: sign-off timing met (hold +3.7 ps at FF); routing check failed on one Corner Spacing marker on M3
+     - +9.9
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 judged
+     - 12,078 of standard cells in the final database (sign-off)
+     - h6_column_factor.rst
+   * - H8
+     - 1be7d74
+     - route fix on H7's database (four nets routed again, metal only): sign-off SIGNOFF OPEN, 25 passed, every timing, clock, routing, DRC and LVS check among them (setup +10.0 ps at SS, hold +4.0 ps at FF, port skew 36.0 ps); bench, coverage, mutants and gatesim open on the pending list
+     - +10.0
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0
+     - 0 judged
+     - 12,078 of standard cells in the final database (sign-off)
+     - h6_column_factor.rst
 
 T1 (t1_first_tree.rst) took P2 through the clock tree as a look ahead: setup
 WNS -36.9 ps and hold met after the hook's repair, with 11,738 hold buffers.

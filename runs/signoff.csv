@@ -2,20 +2,20 @@ name,figure,value
 gully_sched,bench_frame_cycles,1847
 gully_sched,bench_idle_end_ns,18888
 gully_sched,bench_idle_start_ns,13888
-gully_sched,cell_area_um2,12296.4
-gully_sched,cell_power_mw,10.6207
+gully_sched,cell_area_um2,12077.5
+gully_sched,cell_power_mw,10.6209
 gully_sched,core_area_um2,30338.2
 gully_sched,die_area_um2,31883.2
 gully_sched,excepted_endpoints,736
 gully_sched,exceptions,12
-gully_sched,hold_slack_ns,0.001584
+gully_sched,hold_slack_ns,0.003958
 gully_sched,max_delays_ns,1
 gully_sched,period_ns,1
-gully_sched,power_mw,75.2689
-gully_sched,setup_slack_ns,0.009454
-gully_sched,synth_cells,89137
+gully_sched,power_mw,75.2682
+gully_sched,setup_slack_ns,0.010028
+gully_sched,synth_cells,88267
 gully_sched,timed_endpoints,49270
-gully_sched,wire_length_um,551246
+gully_sched,wire_length_um,547440
 gully_sched_r11,bench_frame_cycles,1847
 gully_sched_r11,bench_idle_end_ns,21911
 gully_sched_r11,bench_idle_start_ns,16031

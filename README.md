@@ -21,8 +21,7 @@ F18 (`signoff run --release` on F17's build) passed. Release 1.2 (262bd00)
 and the releases before it are in the release notes (gully_sched releases,
 under doc/), with their runs, figures and rebuild commands.
 
-The main branch carries core_clk at 1.000 ns and three mends, laid out
-together in H5 (run record runs/h5_mends.rst):
+The main branch carries core_clk at 1.000 ns and three mends:
 
 * A clear request for a demand set that is already being cleared leaves the
   clear running, so rpt_ready rises 257 cycles after a core reset even when a
@@ -33,18 +32,32 @@ together in H5 (run record runs/h5_mends.rst):
   (51.5 to 52.5%).
 
 The extra bench tb/defect_tb.sv fails on the RTL before the mends (5dfce00)
-and passes after them. H5 is `make eco FLOW_THREADS=8` in a worktree held at
-c3a3098, from synthesis on. Its views are committed (4650131). The sign-off
-run on it with --record, from the commit that lists total_bits as retimed,
-ended with SIGNOFF FAIL: 24 checks passed, among them every timing, clock,
-electrical, physical, DRC and LVS check and equivalence with the synthesized
-netlist; bench, coverage, mutants and gatesim are open on the pending list;
-rtl failed (runs/h5_report_excerpt.txt, and Closed and open below). H5 is not
-signed off.
+and passes after them. The main branch's layout is H8 (run record
+runs/h6_column_factor.rst, which covers H6 to H8):
 
-![Routed block, H5](runs/h5_layout.png)
+* H6 is `make eco FLOW_THREADS=8` in a worktree held at e9daea5, from an
+  empty build folder. e9daea5 keeps wrf_stuff's column factors in a packed
+  array of registers, because as a memory synthesis widened them into 16
+  words of 44 bits, which the rtl check could not pair with the RTL (H5's
+  failure, run record runs/h5_mends.rst).
+* H7 ran the post-route ECO again on H6's route, with hold endpoints taken at
+  SS as well as FF (b121051), since H6 missed hold at SS on one scan input.
+* H8 is the route fix (`make fix`, 1be7d74) on H7's database: the two nets of
+  one Corner Spacing marker that sign-off found on H7 are routed again, metal
+  only.
 
-The picture is H5's routed database, drawn by `make picture`. Cells are
+H8's views are committed (dc8d24a). The sign-off run on H8 (`signoff run
+signoff/gully_sched.toml --record` in a worktree held at dc8d24a, whose
+figures are now runs/signoff.csv) ended with SIGNOFF OPEN: 25 checks passed,
+among them every timing, clock, electrical, physical, routing, DRC and LVS
+check, equivalence with the synthesized netlist and rtl; bench, coverage,
+mutants and gatesim are open on the pending list (runs/h8_report_excerpt.txt,
+and Closed and open below). Only SIGNOFF PASS signs a release off, so H8 is
+not signed off, and the idle check fails against the speed grade's goal.
+
+![Routed block, H8](runs/h8_layout.png)
+
+The picture is H8's routed database, drawn by `make picture`. Cells are
 coloured by the unit in their name. The four demand macros stand at the west
 edge, the two columns of eight work banks in the middle and the schedule
 store in the north-east corner.
@@ -52,38 +65,38 @@ store in the north-east corner.
 ## Targets and results
 
 Release 2.0's figures are from F17 at 850 MHz, except where F18 is named,
-and the main branch's from H5 at 1.000 ns. Both are recorded in
+and the main branch's from H8 at 1.000 ns. Both are recorded in
 runs/signoff.csv (release 2.0's in ca5d6aa). Release 1.2's figures are in
 the release notes.
 
-| Target | Limit | Release 2.0 (F17) | Main at 1.000 ns (H5) |
+| Target | Limit | Release 2.0 (F17) | Main at 1.000 ns (H8) |
 |---|---|---|---|
-| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +8.4 / +270.1 / +338.0 ps | +9.5 / +128.3 / +185.5 ps |
-| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +1,013.1 / +1,064.4 / +1,094.2 ps | +828.5 / +882.6 / +913.6 ps |
-| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +18.8 / +15.9 / +5.8 ps | +22.7 / +9.8 / +1.6 ps |
-| Port register skew, core_clk | 5% of the period | 55.6 ps at SS (limit 58.8) | 31.4 ps at SS (limit 50.0), mean arrival 460.5 ps against 515.8 |
-| Clock slew at TT | 60 ps | 53.6 ps | 52.4 ps |
-| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 273 ps and 14.7 fF | 0 pins over, worst 266 ps and 15.2 fF |
-| Port buffers | every port | every buffer within 4.88 um of its pin | every buffer within 4.56 um of its pin |
-| Router markers | 0 | 0 | 0 |
+| core_clk setup, func, SS / TT / FF | 0 ps, with 5% derates and 35 ps | +8.4 / +270.1 / +338.0 ps | +10.0 / +119.5 / +179.6 ps |
+| Setup, shift, SS / TT / FF | 0 ps at 10 ns | +1,013.1 / +1,064.4 / +1,094.2 ps | +833.0 / +889.0 / +918.8 ps |
+| Hold, func and shift, SS / TT / FF | 0 ps with 8 ps | +18.8 / +15.9 / +5.8 ps | +8.5 / +7.9 / +4.0 ps |
+| Port register skew, core_clk | 5% of the period | 55.6 ps at SS (limit 58.8) | 36.0 ps at SS (limit 50.0), mean arrival 459.6 ps against 515.8 |
+| Clock slew at TT | 60 ps | 53.6 ps | 43.2 ps |
+| Slew and capacitance at SS | 320 ps, 23.04 fF | 0 pins over, worst 273 ps and 14.7 fF | 0 pins over, worst 309 ps and 15.0 fF (FF: 318 ps) |
+| Port buffers | every port | every buffer within 4.88 um of its pin | every buffer within 4.78 um of its pin (placed database) |
+| Router markers | 0 | 0 | 0 (ECO and route fix) |
 | DRC (kit deck) | no class beyond a stock block's | 0 judged (deck ran, 258 rules) | 0 judged (deck ran, 258 rules) |
 | LVS | clean | clean | clean |
 | Static IR drop | 3% per rail | VDD 1.31% (9.1 mV), VSS 1.32% (9.3 mV) | VDD 1.33% (9.3 mV), VSS 1.35% (9.4 mV) |
-| Idle power | at most 15% of the workload's cell power | 9.18% (0.801 against 8.722 mW); goals 10% and 0.95 mW met | 13.06% (1.387 against 10.621 mW); goals 12% and 1.25 mW missed |
+| Idle power | at most 15% of the workload's cell power | 9.18% (0.801 against 8.722 mW); goals 10% and 0.95 mW met | 13.08% (1.389 against 10.621 mW); goals 12% and 1.25 mW missed |
 | Power on the workload |  | 72.5 mW (estimate); 8.72 mW of standard cells, goal at most 10.02 mW met | 75.3 mW (estimate); 10.62 mW of standard cells, goal at most 11.5 mW met |
 | Frame decomposition | at most 4,000 cycles | 1,847 cycles | 1,847 cycles |
-| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 | 11 of 12 (frame_saturated open); with the bench at 1.176 ns 100%, 28 of 30 and 19 of 20; 22 of 24 |
-| Equivalence, RTL, crossings, structure | pass | pass (equiv 11,395 of 11,395 registers) | equiv 11,745 of 11,745 registers, crossings and structure pass; rtl fails (449 registers in u_wrf_stuff, outputs proved equal) |
-| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,407 at synthesis; 81,747 in the final database, buffers and ties aside | 89,137 at synthesis; 80,399 in the final database, buffers and ties aside |
-| Utilization at floorplan | 52% (51.5 to 52.5) | 51.8% (utilization_pct) | 52.0% (utilization_pct) |
+| Bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 100%; 29 of 30 and 20 of 20; 24 of 24 | 11 of 12 (frame_saturated open); with the bench at 1.176 ns 100%, 28 of 30 and 19 of 20 (H6, same RTL); 22 of 24 |
+| Equivalence, RTL, crossings, structure | pass | pass (equiv 11,395 of 11,395 registers) | pass (equiv 11,745 of 11,745 registers, rtl 12,360 of 12,360) |
+| Cells | 150,000 at synthesis at most; about 50,000 placed (estimate) | 89,407 at synthesis; 81,747 in the final database, buffers and ties aside | 88,267 at synthesis; 79,698 in the final database, buffers and ties aside |
+| Utilization at floorplan | 52% (51.5 to 52.5) | 51.8% (utilization_pct) | 51.7% (utilization_pct) |
 | Outline | 1.4:1, at most 32,400 um2 | as release 1.2 (lef_compare: SIZE and 386 pins equal) | as release 2.0 (the LEF is byte for byte release 2.0's) |
-| SLVT share | at most 35% of cells | 2.48% | 0.54% |
+| SLVT share | at most 35% of cells | 2.48% | 1.18% |
 | Strap share, M5, M6, M7 | at most a fifth of the tracks each | 7.23%, 16.90%, 17.04% | 7.23%, 16.90%, 17.04% |
 | Layers | nothing on M8, M9 or their vias | 0 shapes | 0 shapes |
-| Scan chains | a shift through all 8 | one of 1,563 and six of 1,564 core flops, 419 ring flops; balance rule met | one of 1,613 and six of 1,614 core flops, 419 ring flops; balance rule met |
+| Scan chains | a shift through all 8 | one of 1,563 and six of 1,564 core flops, 419 ring flops; balance rule met | one of 1,613 and six of 1,614 core flops, 419 ring flops; all 8 shift (scan_shift) |
 | Reset X | no control output X after reset | 11 outputs known | 11 outputs known |
-| Hand-off views | LEF and Liberty agree with the block | setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.56 ps at SS and FF | setup and hold arcs within 0.003 ps of flat timing; clock-to-output within 0.56 ps at SS and FF |
-| Release bars | nothing open | SIGNOFF PASS, 30 passed; record 19 of 19 (F18) | not run; SIGNOFF FAIL on rtl, 24 passed |
+| Hand-off views | LEF and Liberty agree with the block | setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.56 ps at SS and FF | setup and hold arcs within 0.002 ps of flat timing; clock-to-output within 0.51 ps at SS and FF |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed; record 19 of 19 (F18) | not run; SIGNOFF OPEN, 25 passed, open: bench, coverage, mutants, gatesim |
 
 The cell count is the largest miss against the estimate. The design
 synthesizes to about 90,000 cells, 40% of them in the filling unit (S1 and
@@ -101,39 +114,41 @@ mutants are judged instead with the bench at 1.176 ns
 (signoff/gully_sched_1176.toml, `make standin-function`), since the RTL's
 cycle behaviour does not depend on the period. Seen and left:
 
-* The rtl check on H5 finds 449 of 11,892 registers whose next states differ
-  from the RTL, all in u_wrf_stuff: 330 column factor bits and the 44
-  multiplier operand bits of lanes 1 and 3, while all 278 outputs are proved
-  equal to the RTL and the final netlist is proved equal to the synthesized
-  one. The filling reads an even and an odd column factor in one cycle, so
-  yosys's memory_share widens column_factor to 16 words of 44 bits: the
-  netlist's column_factor[k] holds the RTL's entries 2k and 2k + 1, and the
-  check pairs registers of one name and another meaning. Release 2.0 passed
-  the same check, and what differs was not found. Listed as retimed,
-  column_factor stopped the check with an error, since its random cycles
-  reach no filling. Keeping column_factor out of the memory passes needs a
-  new synthesis and layout, which was not run. (Yosys also recodes total_bits
-  one-hot in 27 registers; that one is listed as retimed.) gatesim passes
-  every bench run on both netlists but frame_saturated.
-
-* Idle power on H5 is 13.06% and 1.387 mW, over the speed grade's goals of
-  12% and 1.25 mW (under the specification's 15%). The clock buffers ahead of
-  the gates draw 0.776 mW against 0.395 mW in release 2.0, the period's share
-  and the fixed BUFx12 feeds that hold the port skew (run record H5).
-* Hold at FF is +1.6 ps, on frm_sync to frame_start.
-* The layout has no ECO script or patch of its own: H5 is a full run, and the
-  post-route ECO is the flow's stage (flow/eco.mk). The metal-only and
+* The rtl check failed on H5 (449 registers of u_wrf_stuff, whose column
+  factors synthesis had widened as a memory) and passes on H6 and H8, with
+  column_factor a packed array. Yosys recodes total_bits one-hot in 27
+  registers, and that one is listed as retimed. gatesim passes every bench
+  run on both netlists but frame_saturated.
+* Idle power on H8 is 13.08% and 1.389 mW, over the speed grade's goals of 12%
+  and 1.25 mW (under the specification's 15%), so the idle check fails. The
+  clock buffers ahead of the gates draw about twice release 2.0's 0.395 mW
+  (0.776 mW on H5, by checks/idle_breakdown.py), the period's share and the
+  fixed BUFx12 feeds that hold the port skew (run record H5). A smaller
+  feed would need another layout, which was not run.
+* Hold at FF is +4.0 ps, on scan_in[3] to u_peel_ctrl.scan_re, and +8.5 ps
+  at SS.
+* The layout's ECOs are stages of the flow and run in `make signoff`: the
+  post-route ECO (flow/eco.mk) and the route fix (flow/route_fix.mk), which
+  routes the nets of flow/route_fix_nets.txt again. The route fix is written
+  for H7's route: a layout that routes differently needs its own list, and
+  an empty list stops the stage. On H8 it needed its third and last run, as
+  two nets without pin access joined the list. The metal-only and
   functional ECOs of releases 1.1 and 1.2 run at their release commits
   (db778f2 and 262bd00), as the release notes give.
+* No `make signoff` ran from an empty build folder at the final commit. H8
+  is H6's stages through the routed GDS (e9daea5), H7's post-route ECO
+  (b121051) and the route fix (1be7d74), each stage with the inputs that the
+  final commit gives it, and its checks ran at dc8d24a. The RTL-only
+  stand-in checks (`make standin-function`) ran on H6 at the same RTL.
 * The flag compare of the peel lanes (word below w + T) is never tested at
   its edge, because no bench run leaves a residual exactly equal to T: a
   limit of w + T + 1 passes the bench and the lane assertions.
 * The hand-placed mutants run with the bench at 1.176 ns, like coverage and
   mutants, for the same reason.
-* After the tree, the feed of u_stream_gate.u_icg (48 port registers) stays
-  49.8 ps ahead of its target, because it has no delay cell left to take
-  out. Its registers are the earliest port registers at sign-off
-  (u_res_stream.read_pointer[0], 31.4 ps before the mean at SS).
+* On H6's tree the feed of u_stream_gate.u_icg (48 port registers) ends
+  within 4.1 ps of its target with one delay cell (H5's stayed 49.8 ps
+  early with none). The earliest port register at sign-off is
+  u_res_stream.stage_valid[4], 36.0 ps before the mean at SS (limit 50 ps).
 * Two mutants survive a release's mutant draw, which counts the design's own
   bench alone. The filling gate's enable held open only clocks the idle
   filling unit, and only the extra bench's clock probes (tb/clock_watch.sv)
@@ -144,9 +159,10 @@ cycle behaviour does not depend on the period. Seen and left:
   catches 24 (`make hand-mutants`). The survivor, swap_seen reset to 1, is
   proved equivalent by `make formal-swap-seen-reset`, since no write lands
   in the first cycle after a reset.
-* The post-route ECO (flow/eco.mk) takes its hold endpoints from func mode
-  only, since OpenROAD passes no clock edge through a gate whose test
-  enable is held at 1. Sign-off times both modes.
+* The post-route ECO (flow/eco.mk) takes its hold endpoints at SS and at
+  FF, one session a corner, and from func mode only, since OpenROAD passes
+  no clock edge through a gate whose test enable is held at 1. Sign-off
+  times both modes.
 * Sign-off's DRC deck runs on 71 of the die's 352 windows, and its markers
   lie in rule classes that stock blocks break too and that it does not judge.
 * The antenna, levels and faults checks are not applicable, because the kit
@@ -196,7 +212,7 @@ cores: the flow's 8 threads, 6 sign-off jobs and one single-threaded step
 `make ci FLOW_THREADS=8`.
 
 `make signoff` runs outside CI. It builds the flow to GDS with its post-route
-ECO (`make -j1 eco`), then runs `make checks`: the hand-off views, the
+ECO and the route fix (`make -j1 fix`), then runs `make checks`: the hand-off views, the
 whole sign-off run, the idle power run and every own check (listed in
 doc/checks.rst), and fails if any of them fails. SIGNOFF_FLAGS=--record
 adds the run to runs/signoff.csv. A stage runs again only when the content of its inputs or
@@ -206,7 +222,7 @@ built the stages (8 for every recorded run). F17 took 2 h 25 min from an
 empty build folder at FLOW_THREADS=8 and eight sign-off jobs: 25 min to the
 clock tree, 81 min more to the post-route ECO's GDS and 39 min of checks.
 Each stage has its own target (`make synth`, `floorplan`, `gplace`, `place`,
-`cts`, `grt`, `route`, `gds`, `eco`, `views`), and `make picture` draws the
+`cts`, `grt`, `route`, `gds`, `eco`, `fix`, `views`), and `make picture` draws the
 placed block.
 
 ## Layout of the repository
@@ -223,7 +239,7 @@ placed block.
 | tests/formal/ | the two formal proofs and the script that writes a mutant of demand_acc |
 | checks/ | own checks, scan cell models, the hand-placed mutant runner (hand_mutants.py), the LEF comparison (lef_compare.py) |
 | constraints/ | SDC for the modes func, shift and the flow's merged mode |
-| flow/ | platform script, ORFS configuration by stage, Tcl hooks, post-route ECO, floorplan check, hand-off views, layout pictures |
+| flow/ | platform script, ORFS configuration by stage, Tcl hooks, post-route ECO, route fix, floorplan check, hand-off views, layout pictures |
 | views/ | hand-off views (LEF, SS and FF Liberty) and release 1.2's abstract, gully_sched_1.2.lef |
 | signoff/ | sign-off configuration, idle power run, locked limits, feed points, list of open items |
 | runs/ | run table, run records, recorded figures and layout pictures |
