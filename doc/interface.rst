@@ -325,7 +325,9 @@ Overrun at each step
    is low from cycle 1 until it is clear (at most 260 cycles). From cycle 552
    to 807 the set's background clear goes on instead, and ``rpt_ready`` is
    low from cycle 1 and high again in cycle 809 of the abandoned
-   decomposition. An overrun from cycle 808 on leaves ``rpt_ready`` high. A
+   decomposition. An overrun from cycle 808 on leaves ``rpt_ready`` high.
+   With no slack (L = 0 in the specification's Filling, which includes
+   F = 0) each of these cycles is 22 earlier: 529, 530 to 785, 787 and 786. A
    schedule that completes in cycle 0 or later counts as not complete. A frame
    sync during a residual stream, or during the play-out, is not an overrun.
 

@@ -478,8 +478,9 @@ Decomposition budget
      - 2,964
 
 As built, the sums read the frozen set in cycles 3 to 258, the slack step
-starts in cycle 261, the filling reads the set again in cycles 295 to 550, and
-the filling with its remainder placement is done by cycle 812 at the latest.
+starts in cycle 261, the filling reads the set again in cycles 295 to 550
+(273 to 528 when L = 0, which skips the divider), and the filling with its
+remainder placement is done by cycle 812 at the latest (790 when L = 0).
 A peel takes 18 cycles with 8 lanes (16 with 16 lanes, which is not built),
 and a threshold halving with its scan takes 72 cycles.
 
@@ -559,8 +560,10 @@ where ``a[i][j]`` is the amount placed at (i, j) by the remainder pass, or 0.
 The filling ``g[i][j]`` is computed again at readout from the kept ``p[i]`` and
 ``f[j]``.
 
-The walk visits the pairs in row-major order (source, then destination), one
-pair a cycle while the receiver keeps up. A beat is sent for every pair with
+The walk visits the pairs in row-major order (source, then destination), at
+most one pair a cycle, and at most eight pairs with a beat in any ten cycles.
+While the receiver keeps up, a stream of 1,024 beats sends its last beat 1,277
+cycles after its first. A beat is sent for every pair with
 nonzero leftover, and always for pair (31, 31), which carries ``res_last``.
 The first beat carries ``res_first``. So a frame that left nothing sends one
 beat (31, 31, 0) with both flags. A beat is taken on a rising edge where
